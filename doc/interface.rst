@@ -88,8 +88,8 @@ The fabric may send one flit a cycle, and only while it holds a credit. Each
 flit sent uses one credit. ``fab_credit`` returns, every cycle, the number of
 slots freed in that cycle, and the fabric adds it to its count.
 
-``fab_reset`` is 1 while the port domain is in reset and in the first cycle
-after it. While ``fab_reset`` is 1 the fabric must set its credit count to
+``fab_reset`` is a register. It is 1 from the first ``port_clk`` edge after
+the port reset is asserted until the first cycle after the port reset ends. While ``fab_reset`` is 1 the fabric must set its credit count to
 zero and send nothing. In the first cycle in which ``fab_reset`` is 0,
 ``fab_credit`` carries ``SLOTS``, the initial credit, and from then on the
 freed-slot count.
@@ -131,15 +131,15 @@ mask of a poisoned flit are then not specified, but ``eg_seq`` is correct.
 
 Receivers must accept a poisoned flit by its sequence number and acknowledge
 it like any other flit, so that the window can move on. A poisoned flit is
-counted in ``UNCORRECTABLE_COUNT``, and a corrected one in
-``CORRECTED_COUNT``.
+counted in ``UNCORRECTABLE_COUNT`` only, and any other flit with a corrected
+error, in data or in check bits, in ``CORRECTED_COUNT``.
 
 3.3 CRC-32
 ----------
 
 ``eg_crc`` is the 32-bit frame check sequence of PPP in HDLC-like Framing
 (RFC 1662, section C.3): polynomial 0x04C11DB7, reflected, initial value
-0xFFFFFFFF, final complement. It is computed over 68 bytes, first the four
+0xFFFFFFFF, final complement. It    is computed over 68 bytes, first the four
 header bytes (``eg_header[7:0]`` first), then payload bytes 0 to 63
 (``eg_payload[7:0]`` first), as they leave the block. It equals
 ``zlib.crc32`` of those bytes.
@@ -208,6 +208,12 @@ SREJ                            valid when off(N(R)) < off(send); one resend of 
 An accepted RNR sets receiver r not-ready. An accepted RR, cumulative or
 selective, clears it. The S bit is ignored with RNR and SREJ.
 
+A word is checked against the window of the cycle before it is decoded. A
+selective acknowledge, SREJ or cumulative word that names a flit freed in
+the two cycles before may therefore be taken, with no effect beyond P(r) and
+the not-ready state, instead of being discarded and counted. Either outcome
+is correct there.
+
 4.4 Receiver not ready
 ----------------------
 
@@ -234,6 +240,11 @@ must:
 
 - acknowledge every sequence number from ``FIRST_SEQ(r)`` on, addressed to it
   or not, and consume only the flits whose mask names it;
+- send no word before it has received flit ``FIRST_SEQ(r)``, because words
+  from r are discarded until that flit has been sent;
+- keep its cumulative N(R) at the lowest sequence number that it has not
+  received, so that it covers every flit that it has acknowledged
+  selectively;
 - start expecting at ``FIRST_SEQ(r)`` when it is enabled, and ignore flits
   below it;
 - accept a poisoned flit by its sequence number (section 3.2);
@@ -307,18 +318,26 @@ Bits   Field      Meaning
 6.2 Access sequence
 -------------------
 
-``ID`` is read at once. Every other register lies in the port domain and is
-reached through a request and acknowledge handshake. The first frame of an
+``ID`` is read at once, also while an access is under way, and a frame with
+an address that holds no register returns error at once. Every other
+register lies in the port domain and is reached through a request and
+acknowledge handshake. The first frame of an
 access starts the handshake and returns with busy set. The host repeats the
 same frame. Once the access has completed, the repeated frame returns with
 done set, and read data in bits 15:0. A frame for another access while one is
 under way returns busy and starts nothing. A frame for another access after
-one has completed discards the completed one and starts its own. A write
-takes effect in the port domain before its done frame returns.
+one has completed discards the completed one and starts its own. A
+completed access is retired when its done frame leaves, and any other frame
+for this node also retires it, so the next read of the same register starts
+a new access. A write takes effect in the port domain before its done frame
+returns.
 
 If ``ring_rst_n`` interrupts an access, the access may or may not have taken
 effect. The host repeats it after the reset. If ``port_rst_n`` is asserted
-during an access, the access is carried out after the port reset ends.
+during an access, the access is carried out after the port reset ends, and a
+port reset that follows a completed write returns the register to its reset
+value. The host starts no access to a port register while ``mux_rst_n`` is
+asserted, because the port side is not clocked then.
 
 6.3 Registers
 -------------
@@ -326,34 +345,38 @@ during an access, the access is carried out after the port reset ends.
 All registers are 16 bits. Counters saturate at 0xFFFF, and a write of any
 value clears them. Bits not listed read 0 and ignore writes.
 
-=========  ======================  ====  ========  ==============================================
-Address    Name                    Type  Reset     Function
-=========  ======================  ====  ========  ==============================================
-0x00       ``ID``                  RO    0x5254    block identifier
-0x01       ``RX_ENABLE``           RW    0x00FF    [7:0] receivers enabled
-0x02       ``ECC_INJECT``          RW    0x0000    error injection, below
-0x03       ``RNR_TIMEOUT``         RW    0x1000    cycles of silence that end not-ready
-0x04       ``RETX_TIMEOUT``        RW    0x0400    cycles that V(A) may stand before a resend
-0x05       ``BASE_SEQ``            RO    0         [9:0] base
-0x06       ``SEND_SEQ``            RO    0         [9:0] send pointer
-0x07       ``WRITE_SEQ``           RO    0         [9:0] write pointer
-0x08       ``VA_SEQ``              RO    0         [9:0] V(A)
-0x09       ``RNR_STATE``           RO    0         [7:0] receivers not ready
-0x0A       ``CORRECTED_COUNT``     CNT   0         flits corrected at egress
-0x0B       ``UNCORRECTABLE_COUNT`` CNT   0         flits sent poisoned
-0x0C       ``OVERRUN_COUNT``       CNT   0         flits dropped without credit
-0x0D       ``QUEUE_DROP_COUNT``    CNT   0         SREJ dropped on a full queue, all receivers
-0x0E       ``RETX_COUNT``          CNT   0         flits resent by the timer
-0x10+r     ``FIRST_SEQ(r)``        RO    0         [9:0] first flit whose row includes r
-0x18+r     ``DISCARD_COUNT(r)``    CNT   0         words discarded from receiver r
-=========  ======================  ====  ========  ==============================================
+=========  =========================  ====  ========  ==============================================
+Address    Name                       Type  Reset     Function
+=========  =========================  ====  ========  ==============================================
+0x00       ``ID``                     RO    0x5254    block identifier
+0x01       ``RX_ENABLE``              RW    0x00FF    [7:0] receivers enabled
+0x02       ``ECC_INJECT``             RW    0x0000    error injection, below
+0x03       ``RNR_TIMEOUT``            RW    0x1000    cycles of silence that end not-ready
+0x04       ``RETX_TIMEOUT``           RW    0x0400    cycles that V(A) may stand before a resend
+0x05       ``BASE_SEQ``               RO    0         [9:0] base
+0x06       ``SEND_SEQ``               RO    0         [9:0] send pointer
+0x07       ``WRITE_SEQ``              RO    0         [9:0] write pointer
+0x08       ``VA_SEQ``                 RO    0         [9:0] V(A)
+0x09       ``RNR_STATE``              RO    0         [7:0] receivers not ready
+0x0A       ``CORRECTED_COUNT``        CNT   0         flits corrected at egress
+0x0B       ``UNCORRECTABLE_COUNT``    CNT   0         flits sent poisoned
+0x0C       ``OVERRUN_COUNT``          CNT   0         flits dropped without credit
+0x0D       ``QUEUE_DROP_COUNT``       CNT   0         SREJ dropped on a full queue, all receivers
+0x0E       ``RETX_COUNT``             CNT   0         flits resent by the timer
+0x10+r     ``FIRST_SEQ(r)``           RO    0         [9:0] first flit whose row includes r
+0x18+r     ``DISCARD_COUNT(r)``       CNT   0         words discarded from receiver r
+=========  =========================  ====  ========  ==============================================
 
 ``ECC_INJECT`` flips chosen bits of the next flit written after it is armed,
 as stored. Bit 0 arms it and clears itself when the flit is written. Bit 1
 selects a double error: bit b and bit (b + 1) mod 64 of the word. Bits 5:2
 give the macro (0 to 7 payload words, 8 their check bits, 9 the header word
 with its check bits) and bits 11:6 the bit b. Bits of macro 9 from 57 up are
-not stored, and flipping them has no effect.
+not stored, and flipping them has no effect. A double setting therefore
+gives a double error in one word except in two cases: in macro 8 with b mod 8
+equal to 7 the two bits lie in the check bytes of two payload words, which
+are both corrected, and in macro 9 with b from 56 up at most one stored bit
+is flipped.
 
 7. Clocks
 =========
@@ -366,7 +389,10 @@ while it is 1, in the functional modes. Both PLL clocks must run whenever
 ``mux_rst_n`` is 1. ``rate_sel`` is asynchronous. After it changes,
 ``port_clk`` stops low, then starts on the other clock. Every high and low
 phase of ``port_clk`` is at least as long as the phase of the clock that it
-carries. The stop lasts at most 16 cycles of ``pll_b_clk``. A change of
+carries. The stop lasts at most 16 cycles of ``pll_b_clk``. At power-up
+``port_clk`` is not defined until ``mux_rst_n`` has been low for 4 cycles of
+each PLL clock, and after ``mux_rst_n`` is released ``port_clk`` starts within
+24 cycles of ``pll_b_clk``. A change of
 ``rate_sel`` during a switch is acted on once the switch has completed, so
 the two branches are never on together. No port clock state is lost: the
 port domain holds its state while ``port_clk`` is stopped, and the partners
@@ -379,8 +405,9 @@ With ``scan_mode`` at 1, ``port_clk`` and the ring node's clock carry
 ``scan_clk``, and both PLL branches are off. ``scan_mode`` changes only while
 all clocks are stopped. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``:
 chains 0 to 7 hold the port-domain registers and chain 8 the ring-domain
-registers. The clock mux registers and the reset synchronizers are not on a
-chain, and neither are the macros. ``scan_en`` must be 0 outside scan shift.
+registers. The clock mux registers, the synchronizers of every clock domain
+crossing and the reset synchronizers are not on a chain, and neither are the
+macros. ``scan_en`` must be 0 outside scan shift.
 
 8. Resets
 =========
@@ -389,21 +416,21 @@ Each domain has its own reset. Each is asserted asynchronously and released
 through a synchronizer in its domain. A port accepts nothing while the logic
 behind it is in reset.
 
-============  ==============================  ===================================================================
-Reset         Minimum length                  Effect of this reset alone
-============  ==============================  ===================================================================
-``mux_rst_n`` 16 cycles of ``pll_b_clk``      ``port_clk`` stops low as in a rate switch and restarts on the
-              (20 ns), with both PLL clocks   branch that ``rate_sel`` selects. The port and ring domains keep
-              running                         their state. It is required at power-up.
-``port_rst_n``16 cycles of ``port_clk`` at    The store is emptied, pointers and counters return to their reset
-              800 MHz (20 ns)                 values, every pending resend is dropped and the port registers
-                                              return to their reset values. ``fab_reset`` is 1, ``fab_credit``
-                                              is 0, acks are ignored and ``eg_valid`` is 0. Traffic restarts
-                                              with sequence number 0 and the initial credit.
-``ring_rst_n``4 cycles of ``ring_clk`` (40    The ring node forgets any access under way and passes every word
-              ns)                             unchanged. Port registers, traffic and the receiver set are not
-                                              changed.
-============  ==============================  ===================================================================
+==============  ==============================  ===================================================================
+Reset           Minimum length                  Effect of this reset alone
+==============  ==============================  ===================================================================
+``mux_rst_n``   16 cycles of ``pll_b_clk``      ``port_clk`` stops low as in a rate switch and restarts on the
+                (20 ns), with both PLL clocks   branch that ``rate_sel`` selects. The port and ring domains keep
+                running                         their state. It is required at power-up.
+``port_rst_n``  16 cycles of ``port_clk`` at    The store is emptied, pointers and counters return to their reset
+                800 MHz (20 ns)                 values, every pending resend is dropped and the port registers
+                                                return to their reset values. ``fab_reset`` is 1, ``fab_credit``
+                                                is 0, acks are ignored and ``eg_valid`` is 0. Traffic restarts
+                                                with sequence number 0 and the initial credit.
+``ring_rst_n``  4 cycles of ``ring_clk`` (40    The ring node forgets any access under way and passes every word
+                ns)                             unchanged. Port registers, traffic and the receiver set are not
+                                                changed.
+==============  ==============================  ===================================================================
 
 If ``port_rst_n`` is released while ``port_clk`` is stopped, the port
 logic is cleared at the first two ``port_clk`` edges after the clock starts
@@ -430,6 +457,10 @@ a queued resend and the free of its slot              checked at issue: if the f
                                                       in which its slot is freed is sent with the old content.
 a disable and an ack from that receiver               the disable wins; the word is ignored
 a timeout resend and a queued resend                  the timeout resend goes first
+an SREJ that meets a full queue in the cycle in       the order is free: the SREJ may be queued or dropped
+which an entry issues                                 and counted
+a timer resend of a flit freed in the cycle before    the order is free: the flit may be sent again with
+                                                      ``eg_resend`` set; its content is intact
 resends and new flits                                 resends go first; a dropped entry may take a cycle
 an SREJ during not-ready                              the resend is sent
 a ring write of ``RX_ENABLE`` and a flit accepted     the flit takes the enable value of the cycle in which it
@@ -438,6 +469,10 @@ an ``ECC_INJECT`` write and traffic                   the flips apply to the nex
                                                       has taken effect
 a rate switch and traffic                             ``port_clk`` stops; nothing is lost or repeated
 a reversal of ``rate_sel`` during a switch            the switch completes, then the new value is acted on
+a counter event and a write that clears the counter   the clear wins; the event is not counted
+in the same cycle
+``inject_done`` and an ``ECC_INJECT`` write in the    the write wins; the register holds the written value
+same cycle
 ====================================================  ===========================================================
 
 10. Latency

@@ -1,0 +1,218 @@
+..  ==========================================================================
+..  design_review.rst
+..  Review findings on the plan and their coverage
+..  ==========================================================================
+
+===============================
+Thornaby-RTB design review
+===============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case. The plan was then fixed, and the Thornaby-RTB
+specification carries every fix.
+
+The tests and runs named below are the planned coverage of each finding.
+Their results stand in the run records and the README, not here.
+
+1. Review of the architecture
+=============================
+
+Fourteen findings were reported. Thirteen changed the plan and one was
+answered without a change. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Receiver 1 acknowledges below 2 with slots 0 to 7 sent. A minimum
+       offset registered against base 0 is read after the base has moved to
+       2, and slots 2 and 3 are freed though receiver 1 has neither.
+     - high
+     - The minimum pointer no longer feeds the all-acked flags. It drives
+       only the retransmission timer.
+     - window run; window pipeline model
+   * - R2
+     - Flit 5 is addressed to receiver 0 alone. Receiver 1 gets it with a
+       link error and sends SREJ 5, but bit (5, 1) was never set, so the
+       resend is dropped and receiver 1 is stuck at 5.
+     - high
+     - The bitmap row is set from the enabled receivers, a resend keeps the
+       original mask with ``eg_resend``, and every receiver acknowledges
+       every number.
+     - enable run
+   * - R3
+     - With 128 flits held and sent, a 7-bit send pointer equals the base,
+       RR 128 is discarded and the search covers no slot: deadlock.
+     - high
+     - Pointers carry the 10-bit sequence number, offsets run to ``SLOTS``,
+       and a search that finds every sent slot acknowledged moves the base to
+       the send pointer.
+     - window run at the chosen ``SLOTS``; window pipeline model
+   * - R4
+     - An RR acknowledging four flits frees four slots in one cycle. At one
+       credit a cycle the fourth leaves in cycle 10, over the bound of 7.
+     - medium
+     - ``fab_credit[7:0]`` carries the number of slots freed each cycle.
+     - window run, credit latency assertion
+   * - R5
+     - The kit's Verilog model of the macro has one address and ORs write
+       data into the array, so a netlist does not elaborate and a reused
+       slot reads corrupted data.
+     - medium
+     - The project keeps its own model with the Liberty's pins, plain
+       overwrite and a clocked read.
+     - workload run on RTL and netlist
+   * - R6
+     - On a rate switch ``port_clk`` stops for a few cycles, but the fabric,
+       ack senders and adapter keep running and take flits and credits twice
+       or lose them.
+     - high
+     - ``port_clk`` is forwarded on ``port_clk_west`` and ``port_clk_east``,
+       generated clocks on their ports, and the partners stop with it.
+     - rate run on RTL and netlist
+   * - R7
+     - SREJ 40 waits behind a burst of resends while slot 40 is freed and
+       written with sequence 168, whose bit is set again. The old request
+       sends the new flit.
+     - high
+     - Queue entries hold the sequence number and issue only while it lies
+       in the sent window and the requester's bit is set.
+     - resend run
+   * - R8
+     - A ring reset in traffic resets the receiver-enable register, which
+       frees every held flit or enables a dead receiver.
+     - high
+     - Receiver-enable and ECC-inject registers live in the port domain,
+       reset by ``port_rst_n`` alone, and are written through a handshake
+       that a ring reset cannot start.
+     - enable run
+   * - R9
+     - RNR 200 is followed by an RR lost to a CRC error, so new traffic stops
+       for good. A ninth lost flit overflows a resend queue of 8.
+     - medium
+     - RNR also ends on disable and on the RNR timeout. A retransmission
+       timer on the minimum pointer resends the oldest unacknowledged flit.
+     - resend and rnr runs
+   * - R10
+     - A selective acknowledge that is the last one missing frees its slot
+       in 8 cycles, because the flags load from the registered bitmap.
+     - high
+     - The flags load from the bitmap's next state, so ack to credit is 6
+       cycles on every route.
+     - selective run, latency assertion
+   * - R11
+     - The mux chain at about 93 ps with OCV plus about 300 ps of LVT tree
+       gives 393 ps insertion against 350 ps.
+     - medium
+     - ``scan_clk`` becomes a third gated branch into one OR3, the mux and
+       clock buffers are SLVT, and clock nets use M5 to M7.
+     - the project's insertion and skew measurement from each PLL pin after
+       clock tree synthesis, ``func_a`` and ``func_b``
+   * - R12
+     - A 110 x 154 um core is at 56% on synthesized area, but buffers,
+       resizing and taps add 8 to 24% and give 59 to 66%.
+     - medium
+     - The outline is sized with 15% growth (116 x 162 um) and recomputed at
+       the first synthesis and placement.
+     - the project's utilization measurement on the placed design
+   * - R13
+     - The cells setting of 100,000 is twice the estimate, and no figure goal
+       holds latency, skew or utilization.
+     - medium
+     - No change. The setting is a ceiling, because synthesis settings alone
+       move the count by half, and the size is tracked against 50,000 placed
+       instances. The command's latency, skew and utilization figures do not
+       count the macro clock pins or the path through the mux, so the
+       project's own scripts measure these targets and fail on a miss. The
+       die area joins the limits at RTL freeze.
+     - the project's own measurements (R11, R12) and the latency assertions
+   * - R14
+     - The drop check adds 2.0 mW to the macro Liberty's own power (about
+       5.7 mW from its clock pins), so each macro counts about 7.7 mW, more
+       than the grid plan assumed.
+     - medium
+     - The grid is sized for 7.7 mW per macro. The limit stays at the
+       required 2.0 mW.
+     - the drop figure of the first routed layout
+   * - none
+     - SREJ to resent flit was counted as 8 cycles, but the macro registers
+       its read address, which adds one.
+     - correction
+     - The plan counts 9 cycles, within the bound of 11.
+     - resend run, latency assertion
+
+2. Second review of the plan
+============================
+
+A second review of the revised plan worked the mode changes, resets and
+error cases again. It reported the six cases below, and each changed the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rate_sel`` is set to 1 and cleared again before the switch ends.
+       Each branch acted on its own view of ``rate_sel``, so the A branch
+       opened again while the B branch, which had already seen A off, opened
+       too, and both clocks reached the OR3.
+     - high
+     - One registered select, held by a sequencer on ``pll_b_clk``, which
+       acts on a new ``rate_sel`` only after a switch has completed.
+     - rate run
+   * - S2
+     - A receiver is enabled while flits are being accepted. Nothing said
+       which flit was the first to wait for it, so it could not tell which
+       flits it owed an acknowledge.
+     - medium
+     - ``FIRST_SEQ(r)`` is defined as the write pointer in the first cycle
+       with the enable bit set, readable on the ring, and the receiver starts
+       there.
+     - enable run
+   * - S3
+     - After a port reset in traffic the store is empty, but the fabric still
+       counts the credits it held before, so it overruns the store or waits
+       for credits that never come.
+     - high
+     - The ``fab_reset`` output tells the fabric to clear its count, and the
+       first cycle after it carries the initial credit of ``SLOTS``.
+     - resets run
+   * - S4
+     - ``mux_rst_n`` asserted in a high phase of ``port_clk`` clears the gate
+       enables at once and cuts the pulse short, although the port domain
+       keeps its state through a mux reset.
+     - high
+     - ``mux_rst_n`` is a stop request through each branch's synchronizer,
+       and the gate-enable flops have no asynchronous clear.
+     - rate run
+   * - S5
+     - A double error in the stored sequence number of one flit sends it with
+       a wrong number. No receiver acknowledges the real number, and the base
+       stops there until the window is full.
+     - medium
+     - ``eg_seq`` is carried from E0 and never read from the store. A stored
+       number that differs sets ``eg_poison``, and receivers acknowledge
+       poisoned flits.
+     - ecc run
+   * - S6
+     - The acknowledge of the last flit before a pause is lost. The timer
+       resends that flit, but the receivers already hold it and drop the
+       duplicate silently, so it is resent forever and never freed.
+     - medium
+     - Receivers answer every duplicate with their current cumulative N(R),
+       in an RR, or in an RNR while not ready.
+     - resend run

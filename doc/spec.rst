@@ -1,0 +1,647 @@
+..  ==========================================================================
+..  spec.rst
+..  Block specification, floorplan and clocking
+..  ==========================================================================
+
+================================
+Thornaby-RTB specification
+================================
+
+1. Design
+=========
+
+Thornaby-RTB is the retention buffer of one broadcast port on the I/O base
+die. It takes 544-bit flits from the on-die fabric, keeps each one in a
+retention store of ``SLOTS`` slots (128 planned, 64 to 128 accepted) and
+sends it toward the die-to-die adapter with an 8-bit destination mask and a
+10-bit sequence number. A flit is held until every receiver that was enabled
+when it arrived has acknowledged it. Eight 32-bit ack channels return HDLC
+supervisory words. One flit leaves per port clock cycle, new or resent.
+
+The block is one flat level, top module ``rtb``, of about 50,000 instances
+(an estimate) and ten SRAM macros. It is built in ASAP7 for a port clock of
+1.0625 GHz, with a reduced rate of 800 MHz on the same layout. What is seen
+at the ports and in the registers is given in the Thornaby-RTB interface
+specification. This document gives the implementation that meets it.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below. The port-domain units take ``port_clk`` and a
+synchronous, active-high reset that has already been synchronized.
+
+=======================  ======================================================
+Module                   Function
+=======================  ======================================================
+``rtb_ingress``          I0 input register, I1 encode and slot assignment,
+                         write to the store at I2
+``rtb_store``            ten ``rtb_sram_128x64`` wrappers, each around one
+                         ``fakeregfile_128x64`` macro
+``rtb_control``          groups the eight ``rtb_ack_decoder``, the
+                         ``rtb_ack_bitmap``, ``rtb_window`` and
+                         ``rtb_resend_arbiter``
+``rtb_ack_decoder``      A0 input register, A1 CRC-16 check and decode,
+                         cumulative pointer P(r), not-ready state and timeout,
+                         resend queue
+``rtb_ack_bitmap``       128 x 8 bitmap in flops and the per-slot all-acked flags
+``rtb_window``           base register, rotating find-first-unacked,
+                         freed-slot count, V(A) and the retransmission timer
+``rtb_resend_arbiter``   E0: queued resend, timer resend or next new flit
+``rtb_egress``           E1 read register, E2 correction, E3 CRC-32 partial
+                         sums, E4 output register
+``rtb_clock_mux``        glitch-free port clock mux, ring clock select
+``rtb_reset_sync``       reset synchronizer, one per domain
+``rtb_ring_node``        ring word decode on the ring clock
+``rtb_port_regs``        port-domain registers reached from the ring
+``rtb_sync``             two-flop synchronizer
+``rtb_clock_gate``       clock-gating cell wrapper
+=======================  ======================================================
+
+The store's inputs come straight from the I1 and E0 registers, and its
+outputs are sampled at E1 with no logic between.
+
+2.2 Stages
+----------
+
+The stage names below are used in every document and script. A stage is the
+logic in front of a register and the register itself. A signal "in cycle c"
+is the output of a register during cycle c, so a register that captures at
+the end of cycle c shows its value in cycle c + 1.
+
+=====  ===============  =========================================================
+Stage  Unit             Logic, then register
+=====  ===============  =========================================================
+I0     ingress          none, ``fab_valid`` and ``fab_flit`` registered at the
+                        west edge
+I1     ingress          overrun check, slot and sequence number, effective mask,
+                        SEC-DED encode, error injection, registered as ``wr_*``
+I2     store, control   macros write ``wr_data``, and the bitmap row, occupied
+                        flag and write pointer are updated at the same edge
+A0     ack decoder      none, ``ack_valid`` and ``ack_data`` registered at the
+                        east edge
+A1     ack decoder      CRC-16 check, window checks against P(r) and the send
+                        pointer, clear masks and queue request, registered
+E0     arbiter          choice of the flit to send, registered as ``rd_valid``,
+                        ``rd_slot``, ``rd_seq``, ``rd_resend``
+E1     egress           macro read data (valid the cycle after E0), with the
+                        flags of E0 delayed one cycle
+E2     egress           SEC-DED correction, stored against carried sequence
+                        number, poison
+E3     egress           CRC-32 partial sums
+E4     egress           CRC combine, ``eg_*`` registered at the east edge
+=====  ===============  =========================================================
+
+The macros sample the read address at the end of the E0 cycle and drive data
+after their clock-to-output time, so the read takes the cycle between E0 and
+E1. The ack path after A1 is registered in the bitmap and flags, in the base,
+in the freed-slot count and in the ``fab_credit`` register at the west edge.
+
+3. Retention store
+==================
+
+3.1 Slots and pointers
+----------------------
+
+The store is a circular buffer. A flit takes the slot at the write pointer
+and the next sequence number. The base is the oldest flit still held and the
+send pointer the next new flit to be sent. All three pointers carry the
+10-bit sequence number beside the 7-bit slot index, so a full window
+(``SLOTS`` held) differs from an empty one and offsets run from 0 to
+``SLOTS``. Slot indexes wrap at ``SLOTS``, so every legal value builds, and
+the macros stay 128 deep.
+
+Every flit, new or resent, is read from the store. Resends and new flits
+therefore merge on the 7-bit read address in E0, and the wide read path
+after the macros has no merge mux.
+
+3.2 Word organisation
+---------------------
+
+Each payload word is protected by a SEC-DED (72,64) code. The 50-bit word of
+header, effective mask and sequence number is protected by a (57,50) code
+with 7 check bits. The macros hold the following.
+
+=======  ==========  ============================================================
+Macro    Bits        Contents
+=======  ==========  ============================================================
+0 to 7   63:0        payload word m (``fab_flit[64m+63:64m]``)
+8        63:0        check byte of payload word k in bits 8k+7:8k
+9        31:0        header
+9        39:32       effective mask
+9        49:40       sequence number
+9        56:50       7 check bits of the 50-bit word
+9        63:57       not used, written 0
+=======  ==========  ============================================================
+
+The sequence number is stored only to be checked. ``eg_seq`` is carried from
+E0 and never read from the store, so a stored error cannot change it.
+
+4. Ack protocol
+===============
+
+Each receiver returns 16-bit HDLC supervisory fields with a CRC-16, one word
+a cycle at most. RR and RNR acknowledge every flit below N(R), RR with the S
+bit acknowledges N(R) alone, and SREJ asks for one resend of N(R). REJ,
+other frame types, bad CRCs and words outside the window are discarded and
+counted. The exact rules, the order of the checks and the receiver duties are
+in the Thornaby-RTB interface specification, section 4.
+
+Each receiver has a resend queue of 8 entries, each holding the slot and the
+sequence number. An entry is checked at issue against the sent window and the
+requester's bitmap bit, so a slot freed and written again is never resent in
+place of its old occupant. RNR stops new flits and lets resends continue.
+
+5. Bitmap and window advance
+============================
+
+Bit (s, r) is set at I2 for every receiver enabled when the flit was
+accepted, whatever its mask, because every enabled receiver acknowledges
+every flit. It is cleared by a cumulative acknowledge from r covering s, by a
+selective acknowledge of s from r and while r is disabled. P(r) is kept at or
+ahead of the base, so a range clear never reaches a slot freed and written
+again.
+
+Window advance is a one-cycle loop of three parts: a registered all-acked flag
+per slot, a rotating find-first-unacked search from the base over ``SLOTS``
+flags, and the base register. The flags are loaded from the bitmap's next
+state (occupied, sent, and no bit left after this cycle's clears), so a clear
+from A1 reaches the flags at the same edge as the bitmap. The search stops at
+the send pointer. When every sent flit is acknowledged the base moves to the
+send pointer, also when all ``SLOTS`` slots are held and the slot indexes of
+base and send pointer are equal, because the comparison is made on the
+sequence numbers.
+
+The number of slots passed by the base in one cycle (0 to ``SLOTS``) is
+registered as ``freed_count``, which the ingress overrun check uses, and sent
+one cycle later on ``fab_credit``. V(A), the minimum of P(r) over the enabled
+receivers, drives the retransmission timer only and is not part of the loop.
+
+6. Latency
+==========
+
+6.1 Cycle by cycle
+------------------
+
+The table follows one request through the pipeline without contention. In
+cycle 0 the request is on the input ports. Each row names the register
+whose output is valid in that cycle.
+
+=====  ========================  =========================  =========================
+Cycle  Ack to freed-slot credit  SREJ to resent flit        Fabric to egress
+=====  ========================  =========================  =========================
+0      word on ``ack_data``      SREJ on ``ack_data``       flit on ``fab_flit``
+1      A0                        A0                         I0
+2      A1 clear masks            A1 decoded SREJ            I1 (``wr_*``), write at
+                                                            the end of the cycle
+3      bitmap and flags          queue entry                slot counted as unsent
+4      base                      E0 (read address)          E0 (read address)
+5      ``freed_count``           macro read data            macro read data
+6      ``fab_credit``            E1                         E1
+7                                E2                         E2
+8                                E3                         E3
+9                                E4, ``eg_valid``           E4, ``eg_valid``
+=====  ========================  =========================  =========================
+
+Ack to credit takes 6 cycles against the bound of 7, on every route
+(cumulative, selective and disable), because the flags load from the
+bitmap's next state. SREJ to resent flit takes 9 cycles against the bound of
+11. A new flit takes 9 cycles from ``fab_valid`` to ``eg_valid``, because
+the write pointer advances at the I2 write edge and E0 can select the slot
+from the next cycle on, never at the write edge itself.
+
+6.2 Round trip
+--------------
+
+A slot is held from the cycle its flit arrives to the cycle its credit
+leaves on ``fab_credit``. To sustain one flit a cycle, ``SLOTS`` must cover
+that time. At 128 slots and full rate the store covers 128 cycles (120 ns).
+The block itself takes 9 cycles from fabric to egress and 6 from the last
+acknowledge to the credit, so 113 cycles (106 ns) remain for everything
+outside it: the adapter, the die-to-die link both ways, the receivers'
+acknowledge and the fabric's own credit turn-around. At the smallest legal
+size of 64 slots the remainder is 49 cycles. At the reduced rate the
+remainder in cycles is the same and lasts 141 ns.
+
+7. Clocks and modes
+===================
+
+7.1 Clocks
+----------
+
+The clocks below are used under these names in every constraint, script and
+document. Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+
+==============  ==========  ============  ===========  =====================================
+Clock           Source      Period        Setup unc.   Clocks
+==============  ==========  ============  ===========  =====================================
+``pll_a_clk``   pin, south  941 ps        28 ps        mux A branch
+``pll_b_clk``   pin, south  1,250 ps      38 ps        mux B branch and the mux sequencer
+``port_clk``    mux output  941 ps        28 ps        ``func_a``: datapath, control,
+                                                       macros, forwarded clocks
+``port_clk``    mux output  1,250 ps      38 ps        ``func_b``: as in ``func_a``
+``port_clk``    mux output  10 ns         300 ps       ``scan_shift``: scan chains 0 to 7
+``ring_clk``    pin, south  10 ns         300 ps       ring node
+``scan_clk``    pin, north  10 ns         300 ps       shift only, also to the ring node
+==============  ==========  ============  ===========  =====================================
+
+7.2 Port clock mux
+------------------
+
+The mux has a gated branch per PLL clock and a third for ``scan_clk``. Each
+gate is a kit clock-gating cell, which changes its output only while its
+clock is low, and the three gated clocks meet in one OR3, the root of the one
+clock tree. All mux cells are SLVT. The mux is placed south of centre, near
+the PLL pins.
+
+The branch to run is held in one registered select, the state of a
+sequencer clocked by ``pll_b_clk``, which runs whenever ``mux_rst_n`` is 1.
+The sequencer synchronizes ``rate_sel`` in two flops and sends an enable
+request to each branch. Each branch takes its request through its own
+two-flop synchronizer into an enable flop that drives its gate. The A enable
+is synchronized back into ``pll_b_clk``, and the B enable is read directly.
+
+A switch runs in this order: the sequencer withdraws the request of the
+running branch, waits until that branch's enable reads 0, changes the
+select, raises the other request and waits until that enable reads 1. Only
+then is ``rate_sel`` sampled again, so a reversal during a switch is acted
+on after it completes and the two branches are never on together. From the
+last pulse of the old clock to the first of the new one, ``port_clk`` stops
+low for about 8 cycles of ``pll_b_clk`` (an estimate from the synchronizer
+depths), against the 16 allowed by the Thornaby-RTB interface specification,
+section 7.1.
+
+``mux_rst_n`` is a stop request, not an asynchronous clear of the gates. It
+resets the sequencer through its own reset synchronizer, and it enters each
+branch through that branch's synchronizer beside the request, so each enable
+falls at an edge of its own clock and the gate closes in the low phase.
+The gate-enable flops have no asynchronous clear, to avoid cutting a pulse.
+After release the sequencer waits 8 cycles of ``pll_b_clk`` with both
+branches seen off before it starts the branch that ``rate_sel`` selects,
+which flushes a request left in a branch synchronizer.
+
+At power-up the enable flops start in any state, so both branches can pass
+clock for a few cycles. The mux reset clears them within four cycles of each
+clock while the port domain is held in reset, and the port logic is cleared
+by the clean edges that follow.
+
+7.3 Scan branch and ring clock
+------------------------------
+
+``scan_mode`` enables the scan branch and forces both PLL gate enables off.
+It is static and changes only while every clock is stopped. The test-enable
+inputs of the mux gates are tied low, so ``scan_en`` never opens a branch.
+The ring node is clocked by ``ring_clk``, or by ``scan_clk`` when
+``scan_mode`` is 1, through a static select built from kit cells.
+
+7.4 Forwarded clocks
+--------------------
+
+The fabric, the ack senders and the adapter run on ``port_clk``, so the block
+forwards it on ``port_clk_west`` and ``port_clk_east``. Each is a generated
+clock on its output port. The partners stop with the block during a switch
+or a mux reset, so no transfer is lost or repeated. Clock tree synthesis
+treats both ports as sinks balanced with the edge registers.
+
+7.5 Modes and crossings
+-----------------------
+
+The three modes share one layout and one tree.
+
+==============  ===================  =============================================
+Mode            ``port_clk`` from    Notes
+==============  ===================  =============================================
+``func_a``      ``pll_a_clk``        ``scan_mode`` and ``scan_en`` 0
+``func_b``      ``pll_b_clk``        ``scan_mode`` and ``scan_en`` 0
+``scan_shift``  ``scan_clk``         ring node on ``scan_clk``, PLL branches off
+==============  ===================  =============================================
+
+In each functional mode ``port_clk`` has one master, the selected PLL clock.
+The idle PLL clock is kept off the port domain at its gate. Clock groups are
+used only for clocks that are exclusive behind the mux. Every other crossing
+between ``pll_a_clk``, ``pll_b_clk``, ``port_clk``, ``ring_clk`` and
+``scan_clk`` is asynchronous and bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``: one ``pll_a_clk``
+period between the PLL clocks, and one ``port_clk`` period between the ring
+and port domains.
+
+The crossings are the ``rate_sel`` and enable synchronizers in the mux, the
+reset synchronizers, and the ring handshake. The ring handshake is a
+four-phase request and acknowledge with two-flop synchronizers on both sides
+and the data held stable while the request is up.
+
+8. Resets
+=========
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in its clock. Port and ring logic use synchronous
+reset from the synchronizer output, because the kit's scan flops have no
+reset pin. The effect of each reset and its minimum length are given in the
+Thornaby-RTB interface specification, section 8. The table below shows what
+each minimum must cover.
+
+==============  ====================================================  ===============
+Reset           Must cover                                            Cycles needed
+==============  ====================================================  ===============
+``mux_rst_n``   stop request through each branch synchronizer and     4 of
+                enable flop (3 edges of that clock, 1 more for an     ``pll_b_clk``
+                assertion just after an edge); the sequencer reset
+                is asserted at once
+``port_rst_n``  first edge after assertion, which may be lost to      5 of
+                metastability (1), clearing edge (1), ``fab_reset``   ``port_clk``
+                at the west register (1), flush of the two-flop ring
+                request synchronizer, which has no reset (2)
+``ring_rst_n``  first edge after assertion (1), clearing edge (1),    4 of
+                flush of the two-flop acknowledge synchronizer from   ``ring_clk``
+                the port domain (2)
+==============  ====================================================  ===============
+
+The minimum lengths of the interface specification are 16 cycles of
+``pll_b_clk``, 16 cycles of ``port_clk`` at 800 MHz and 4 cycles of
+``ring_clk``. The mux and port minimums leave a wide margin over the cycles
+needed. Both are 20 ns, so one pulse serves the two domains, and a mux reset
+lasts as long as the longest stop of a switch. The ring minimum needs no
+margin for the port side's half of the handshake, because the ring node
+starts a new access only when the acknowledge reads 0.
+
+A ring access that a port reset interrupts is carried out after it, because
+the ring side holds its request and the port side, reset with its
+acknowledge at 0, sees the request again. The ring node's pass-through
+registers are not reset, so words keep moving one ``ring_clk`` cycle per
+node during a ring reset.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is derived from the area below. Utilization is standard-cell and
+macro area over core area, measured after placement without fill.
+
+=========================================  ==============  ==========
+Item                                       Area (um2)      Note
+=========================================  ==============  ==========
+standard cells after synthesis             6,700           estimate
+growth for buffers, resizing and taps      1,005           15%
+ten macros, 8.36 x 33.6 um                 2,810           281 each
+total placed area                          10,515
+core at 56% utilization                    18,780
+core at aspect 1.40                        116 x 162 um
+=========================================  ==============  ==========
+
+East and west are the long edges. The synthesis estimate rests on about
+8,000 scan flops and 35,000 logic cells. The outline is recomputed from the
+first synthesis and placement, and the die area joins the limits as a goal
+at RTL freeze.
+
+9.2 Placement
+-------------
+
+Data flows from west to east. The ingress band, about 25 um wide, lies along
+the west edge. The macros stand in the middle in three columns of 4, 3 and
+3 (macros 0 to 3, 4 to 6 and 7 to 9 from west to east), stacked from the
+north edge, in orientation MY so that their pin edges face east toward the
+read registers and egress. A column of four is 134 um tall and a column of
+three 101 um. A channel of at least 6 um on each pin edge holds that column's
+E1 registers. Write data crosses the columns on M5 to M7, which the macros
+leave free.
+
+The east band holds E2 to E4, the ack decoders, the bitmap and window, and
+the arbiter, with the bitmap between the ack inputs and the arbiter and the
+window loop kept in one cluster. The clock mux and the ring node lie at the
+south edge under the two shorter macro columns, near their pins.
+
+Macros are placed only in R0 or mirrored orientations, never turned 90
+degrees. Their supply pins are horizontal M4 stripes across the full width,
+and a 90-degree turn would make them vertical and parallel to the M5 straps
+that must cross them.
+
+9.3 Pins
+--------
+
+Pins are grouped by interface on the edges below. Pins on the east and west
+edges use M4 and M6 (pitch 48 nm and 64 nm), which give more than 2,000
+tracks each along 162 um. Pins on the north and south edges use M5.
+
+=====  =====  ==================================================================
+Edge   Pins   Interfaces
+=====  =====  ==================================================================
+west   555    fabric (``fab_valid``, ``fab_flit``, ``fab_credit``, ``fab_reset``),
+              ``port_clk_west``
+east   862    ack (``ack_valid``, ``ack_data``) north of egress (``eg_*``),
+              ``port_clk_east``
+south  77     ring (``ring_*``), PLL clocks, ``ring_clk``, ``rate_sel``, the three
+              resets
+north  21     test (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+              ``scan_out``)
+=====  =====  ==================================================================
+
+9.4 Power grid and routing layers
+---------------------------------
+
+Signal routing uses M1 to M7, and clock nets use M5 to M7. The grid has M1
+and M2 rails on every row, vertical M5 straps, and M8 and M9 meshes with the
+block's supply pins on M9. The M5 straps cross the horizontal M4 supply pins
+of the macros, with at least two VDD and VSS pairs over each macro, and run
+at a wider pitch over the standard-cell bands. Via stacks from M5 to M8 pass
+through M6 and M7.
+
+10. Timing plan
+===============
+
+10.1 Periods and port budgets
+-----------------------------
+
+Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold at the slow and
+fast corners. The macro has only a typical view (clock to output 218 ps,
+setup 50 ps), which sign-off derates by 10%, so every figure resting on it is
+an estimate. Each port path is registered at the edge, with no logic between
+pin and register.
+
+Port budgets count from the mean clock arrival at the edge registers. The
+table gives the external delay of the partner and the share left inside the
+block (period less external delay and setup uncertainty), in ps. Hold
+budgets are 0 on every port.
+
+===============  ====  =========  =========  =========  =========
+Ports            Dir   A outside  A inside   B outside  B inside
+===============  ====  =========  =========  =========  =========
+``fab_*``        in    423        490        563        650
+``fab_*``        out   423        490        563        650
+``ack_*``        in    470        442        625        587
+``eg_*``         out   376        537        500        712
+``ring_in_*``    in    4,000      5,700      4,000      5,700
+``ring_out_*``   out   4,000      5,700      4,000      5,700
+===============  ====  =========  =========  =========  =========
+
+The ring figures are on ``ring_clk`` in both modes. The constraints use the
+exact percentages of the period.
+
+10.2 Paths
+----------
+
+Each stage between registers is kept to about 20 to 25 gate levels at the
+slow corner, fewer on wide fan-in. The paths that set the plan are below.
+
+==========================  ======================================================
+Path                        Plan
+==========================  ======================================================
+macro read                  E0 address register, macro, E1 register next to the
+                            macro pins
+SEC-DED correction          one stage (E2), about 12 gate levels
+CRC-32 over 68 bytes        partial sums in E3, combine in E4
+window advance              flag register, rotating find-first over ``SLOTS``,
+                            base register, in one cluster
+bitmap clear                masks from A1, applied to bitmap and flags at the
+                            next edge
+ack decode                  CRC-16 and window checks in A1 only
+==========================  ======================================================
+
+10.3 Clock tree
+---------------
+
+The insertion delay from either PLL pin through the mux to every clock pin is
+at most 350 ps, and the skew at most 80 ps, in both functional modes. The
+estimates below show why the mux and the tree use SLVT cells.
+
+================  =========  ==========  ==========
+Cells             Mux (ps)   Tree (ps)   Total (ps)
+================  =========  ==========  ==========
+LVT, estimate     90         300         390
+SLVT, estimate    75         260         335
+================  =========  ==========  ==========
+
+Macro clock pins may arrive up to 40 ps before the register tree as useful
+skew, within the 80 ps target. The edge registers get no useful skew, because
+port budgets count from their mean arrival. SLVT cells are limited to 35% of
+cells, and LVT is used freely elsewhere. The clock-gating checks at the three
+mux gates are timed in both functional modes.
+
+11. Power and IR drop
+=====================
+
+The static drop is held to 3% per rail (about 21 mV at the 0.7 V nominal
+supply) at full-rate activity. The drop check adds the required 2.0 mW per
+macro to the power of the macro's own Liberty, whose clock pins alone give
+about 5.7 mW at 1.0625 GHz. The grid is therefore sized for about 7.7 mW per
+macro (11 mA), or 77 mW for the ten, both estimates from the typical view.
+Standard-cell power comes from the activity of the workload run. The M5 strap
+count over the macro columns and the M8 and M9 pitch are set from the drop
+figure of the first routed layout.
+
+12. Test structure
+==================
+
+Nine scan chains are built after the first global placement and stitched by
+location. The chains are listed below.
+
+=======  ============  ================================  ======================
+Chain    Clock         Contents                          Length
+=======  ============  ================================  ======================
+0 to 7   ``port_clk``  port-domain registers             about 1,000 each
+                                                         (estimate)
+8        ``ring_clk``  ring node registers               a few hundred
+                                                         (estimate)
+=======  ============  ================================  ======================
+
+``scan_en`` has its own buffer tree, timed in ``scan_shift``. The mux flops,
+the reset synchronizers and the two-flop synchronizers are built from non-scan
+kit flops and stay off the chains, as do the macros. The kit's scan flop has
+only an inverted output, so each flop passes the inverse of its state to the
+next and a chain inverts data once per flop.
+
+13. Verification
+================
+
+13.1 Testbench runs
+-------------------
+
+The self-checking testbench is written from the Thornaby-RTB interface
+specification and runs on the RTL and the netlists. Its runs are listed
+below by name.
+
+============  ====================================================================
+Run           Drives and checks
+============  ====================================================================
+workload      sustained traffic with full credit and prompt acknowledges; prints
+              ``FIGURE egress_flits_per_cycle`` over a window of full credit and
+              no resends (goal at least 1.0), wraps the store several times and
+              gives the activity for power
+traffic       random masks, ack delays and mixed cumulative and selective
+              acknowledges against a scoreboard; latency assertions
+resend        SREJ, a queued resend whose slot is freed and rewritten before it
+              issues, nine lost flits to one receiver, a lost final acknowledge
+              recovered by the timer
+selective     selective acknowledges, including one that is the last missing
+              acknowledge of a slot (credit within 6 cycles)
+rnr           RNR, a corrupted RR after RNR, the RNR timeout
+enable        receivers enabled and disabled in traffic, ``FIRST_SEQ(r)``,
+              single-receiver masks with a flit lost at an unaddressed receiver,
+              ring reset in traffic leaving the receiver set unchanged
+resets        each reset alone in traffic and all together, at minimum length,
+              from a random start and in each cycle of a ring transfer; an
+              access in the first cycle after each; ``fab_reset`` and the
+              initial credit
+ecc           single and double errors in every macro, errors in the stored
+              sequence number, acknowledge of poisoned flits
+rate          A to B and back under sustained traffic, reversal of ``rate_sel``
+              during a switch, ``mux_rst_n`` in each phase; pulse-width monitor on
+              ``port_clk``, no flit lost or duplicated
+window        one receiver acknowledging far behind the others, acknowledge delay
+              beyond the window (full window), credits for cumulative
+              acknowledges of several flits
+errors        bad CRC, wrong frame type, REJ, N(R) outside the window, discard
+              counts, flits sent without credit
+ring          register access sequence, busy, done and error, pass-through,
+              reset values, counter saturation and clear
+============  ====================================================================
+
+Note that a double error injected at bit 8k+7 of macro 8 lands in two check
+bytes and gives two corrected words, and one at bit 56 or 63 of macro 9
+flips one stored bit only. Neither poisons the flit.
+
+13.2 Models
+-----------
+
+A Python reference model of the interface specification comes before the
+RTL and gives the expected codes (CRC-16, CRC-32, SEC-DED) and outcomes for
+the runs. Two Murphi models are checked before the bitmap, window and
+decoder RTL: one of the ack messages between the block and its receivers, in
+which a message that a state does not expect is an error, and one of the
+window pipeline cycle by cycle (A0, A1, bitmap, flags, base, queue and E0)
+with only the stalls and bypasses given here. Both run at the smallest size
+at which requests collide and check ownership, data, order and deadlock.
+Every counterexample becomes a testbench case.
+
+13.3 Netlist and structure runs
+-------------------------------
+
+The testbench also runs on the synthesized and the final netlist, the
+workload and rate runs among them. A scan shift simulation shifts a pattern
+through every chain on the netlist and checks its length and inversion. A
+short four-state simulation checks that no control output is unknown after
+reset.
+
+13.4 Project checks
+-------------------
+
+The project's own scripts measure the targets that the sign-off command does
+not: insertion delay and skew from each PLL pin through the mux to every
+clock pin including the macros, in ``func_a`` and ``func_b``; utilization on
+the placed design; pin edges, macro orientation, keep-outs, chains and
+routing layers against this plan; and the SLVT share. Each fails on a miss.
+
+14. Model-checking results
+==========================
+
+The results of the two Murphi models (sizes, states, run time, what each
+leaves out, and the decisions they forced) are recorded in the README that
+accompanies the models.
+
+15. RTL freeze
+==============
+
+RTL freeze is not yet declared.
