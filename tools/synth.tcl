@@ -1,0 +1,62 @@
+# ============================================================================
+# synth.tcl
+# Synthesis of rtb at the slow corner
+# ============================================================================
+
+# Inputs
+set kit        $::env(PLATFORM_DIR)
+set out        $::env(SYNTH_DIR)
+set netlist    $::env(SYNTH_NETLIST)
+set sdc        $::env(SYNTH_SDC)
+set rtl_files  $::env(RTL_FILES)
+set threads    $::env(THREADS)
+file mkdir $out
+
+# Libraries
+# LVT comes first so that it sets the units (ps, fF) and the register cells.
+set lib_dir $kit/lib/NLDM
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
+read_lef -library $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef -library $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef -library $kit/lef/fakeregfile_128x64.lef
+
+# Barred cells
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
+set_dont_use {DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Design rules
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_thread_count $threads
+
+# Sources
+read_rtl -top rtb {*}$rtl_files
+link_design rtb
+
+# Kept instances
+# The clock mux and the clock-gate wrappers hold hand-placed library cells
+# that synthesis must not merge or resize.
+set_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_*" u_clock_mux.*]
+set_dont_touch [get_cells -quiet -filter "ref_name =~ ICG*" *]
+
+# Constraints
+read_sdc -read_dir /opt/signoff $sdc
+
+# Build
+synthesize -effort medium -stages $out/stages -removed $out/removed.tsv
+
+# Results
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate -path_count 4 > $out/estimate.txt
+write_register_record $out/registers.tsv
+write_netlist $netlist

@@ -1,0 +1,92 @@
+# ============================================================================
+# tools.mk
+# Synthesis and layout stages of rtb
+# ============================================================================
+
+PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
+BUILD_DIR     ?= build/rtb
+THREADS       ?= 8
+RTL_FILES     ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
+SYNTH_DIR     ?= $(BUILD_DIR)/synth
+SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
+LAYOUT_PNG    ?= doc/layout.png
+PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
+
+SDC_FILES     := $(wildcard constraints/*.sdc)
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+LAYPNR        := laypnr -threads $(THREADS) -exit
+
+export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_SDC=constraints/func_a.sdc RTL_FILES="$(RTL_FILES)" \
+	    gatesyn --run-record $(SYNTH_DIR)/record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ----------------------------------------------------------------------------
+
+define layout_stage
+$(BUILD_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(BUILD_DIR)/logs
+	$(LAYPNR) flow/$(2).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	    || (tail -30 $(BUILD_DIR)/logs/$(1).log; rm -f $$@; exit 1)
+	@test -f $$@
+$(BUILD_DIR)/$(1).def: $(BUILD_DIR)/$(1).odb
+	@test -f $$@
+$(2): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_2_scan_replace,scan_replace,$(BUILD_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_pdn,pdn,$(BUILD_DIR)/2_2_scan_replace.odb))
+$(eval $(call layout_stage,3_1_place,place,$(BUILD_DIR)/2_3_pdn.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD_DIR)/3_1_place.odb))
+$(eval $(call layout_stage,3_3_detail_place,detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+REPORT_MODES := func_a func_b scan_shift
+
+$(BUILD_DIR)/reports/%.log: $(BUILD_DIR)/3_3_detail_place.odb flow/report_timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(BUILD_DIR)/reports
+	REPORT_MODE=$* REPORT_STAGE=3_3_detail_place $(LAYPNR) flow/report_timing.tcl > $@.tmp 2>&1 \
+	    || (tail -30 $@.tmp; exit 1)
+	@mv $@.tmp $@
+	@grep -h "^timing " $@
+
+placed_timing: $(foreach mode,$(REPORT_MODES),$(BUILD_DIR)/reports/$(mode).log)
+
+$(LAYOUT_PNG): $(BUILD_DIR)/3_3_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_FILE=$(abspath $@) \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/picture.log; exit 1)
+	@test -f $@
+
+picture: $(LAYOUT_PNG)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# The bad case must be refused, so this target passes only on a failure.
+check-layout-bad:
+	@if python3 tests/check_layout_targets.py --def tests/cases/bad_layout.def --settings flow/settings.tcl; then \
+	    echo "check_layout_targets passed a bad layout"; exit 1; \
+	else \
+	    echo "check_layout_targets refused the bad layout, as it must"; \
+	fi
+
+.PHONY: synth floorplan scan_replace pdn place scan_stitch detail_place placed_timing picture \
+        check-layout-bad
