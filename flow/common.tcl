@@ -1,0 +1,132 @@
+# ============================================================================
+# common.tcl
+# Libraries, constraints and stage checkpoints
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_libraries {} {
+    global tech_lef cell_lefs macro_lef lib_dir macro_lib dont_use
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $macro_lef
+
+    # LVT first, so that it sets the units (ps, fF)
+    foreach vt {LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    read_liberty $macro_lib
+}
+
+# A constraint that names nothing is an error, not a warning.
+proc read_constraints {mode} {
+    global project_dir
+    with_output_to_variable messages {
+        read_sdc $project_dir/constraints/$mode.sdc
+    }
+    puts -nonewline $messages
+    if {[regexp -line {^.*not found.*$} $messages line]} {
+        error "constraints of $mode name an object that does not exist: $line"
+    }
+}
+
+# Every endpoint must be timed. The timer also lists endpoints that only a
+# set_max_delay from an unclocked input bounds, so an endpoint counts as
+# open only while its slack is infinite. Scan inputs stay unwired from the
+# swap to the stitch, and the forwarded clock outputs are the source pins of
+# their own generated clocks, so neither counts.
+proc check_endpoints {mode} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints
+    }
+    set open {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning:*" $name]} continue
+        if {$name in {port_clk_west port_clk_east}} continue
+        set slash [string last / $name]
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$slash > 0 && $inst ne "NULL" && [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] eq "NULL"} continue
+        set object [get_pins -quiet $name]
+        if {$object eq ""} { set object [get_ports -quiet $name] }
+        if {$object ne "" && [get_property $object slack_max] ne "INF"} continue
+        lappend open $name
+    }
+    if {[llength $open]} {
+        error "$mode has [llength $open] unconstrained endpoints, first [lrange $open 0 9]"
+    }
+    puts "endpoints: every endpoint of $mode is constrained"
+}
+
+proc load_stage {stage {mode ""}} {
+    global build_dir layout_mode kit dont_use signal_layers clock_layers
+    if {$mode eq ""} { set mode $layout_mode }
+    read_libraries
+    read_db $build_dir/$stage.odb
+    read_constraints $mode
+    set_dont_use $dont_use
+    source $kit/setRC.tcl
+
+    # Clock nets are routed on M5 to M7, so they are estimated as M5 wire
+    # rather than the kit's default, which is about three times as resistive.
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
+
+# Macros must sit inside the core, on the site grid, unturned and apart.
+proc check_macros {} {
+    global macro_orient
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        if {[$inst getOrient] ne $macro_orient} { lappend faults "$name is [$inst getOrient]" }
+        if {![$inst isFixed]} { lappend faults "$name is not fixed" }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {($x0 - [$core xMin]) % $site_width} { lappend faults "$name is off the site grid" }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    if {[llength $faults]} {
+        error "illegal macro placement: [join $faults {; }]"
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] placed legally"
+}
+
+# Every supply pin of every instance must be on its net.
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
+    }
+    puts "supply: every supply pin is connected"
+}

@@ -1,0 +1,150 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro columns, pins, taps and tracks
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $netlist
+link_design $design_name
+read_constraints $layout_mode
+check_endpoints $layout_mode
+set_dont_use $dont_use
+
+# The mux cells are SLVT for the insertion budget, so repair must neither
+# resize nor swap them.
+set_dont_touch [get_cells $kept_cells]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site  [[ord::get_db] findMaster $tap_master]
+set site_width  [expr {double([[$site getSite] getWidth]) / $dbu}]
+set row_height  [expr {double([[$site getSite] getHeight]) / $dbu}]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros [$inst getName]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set macros [lsort -dictionary $macros]
+
+# The core holds the synthesized cells grown for buffers, resizing and taps.
+set core_area   [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+set core_height [expr {floor(sqrt($core_area * $aspect_limit) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The columns must fit, which binds only a design far below its planned size.
+set macro_master_obj [[ord::get_db] findMaster $macro_master]
+set macro_width  [expr {double([$macro_master_obj getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master_obj getHeight]) / $dbu}]
+set column_height [expr {[tcl::mathfunc::max {*}$column_sizes] * ($macro_height + $macro_gap_y) + $macro_gap_y}]
+set column_width  [expr {[lindex $column_x end] + $macro_width + 2 * $pin_channel}]
+if {$core_height < $column_height} {
+    set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+    puts "floorplan: core height raised to $core_height um to fit the macro columns"
+}
+set aspect_width [expr {$core_height / $aspect_limit}]
+if {$core_width < max($column_width, $aspect_width)} {
+    set core_width [expr {ceil(max($column_width, $aspect_width) / $site_width) * $site_width}]
+    puts "floorplan: core width raised to $core_width um to fit the macro columns"
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+source $kit/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macro columns
+# ----------------------------------------------------------------------------
+
+# Macros are taken in index order and stacked from the north edge of each
+# column, so the shorter columns leave the south edge to the clock mux and
+# the ring node.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set next 0
+foreach count $column_sizes x $column_x {
+    set x [expr {$core_x0 + round($x / $site_width) * $site_width}]
+    set y [expr {$core_y1 - $macro_gap_y}]
+    for {set i 0} {$i < $count} {incr i} {
+        set y [expr {$y - $macro_height}]
+        set y_row [expr {$core_margin + floor(($y - $core_margin) / $row_height) * $row_height}]
+        place_macro -macro_name [lindex $macros $next] -location [list $x $y_row] -orientation $macro_orient -exact
+        incr next
+        set y [expr {$y_row - $macro_gap_y}]
+    }
+}
+if {$next != [llength $macros]} {
+    error "floorplan: [llength $macros] macros found, columns hold $next"
+}
+
+# Halos of the macros, written into the database so that later stages and
+# the floorplan check can read them.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach name $macros {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+check_macros
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set sided {}
+foreach {side patterns} $pin_sides {
+    set ports {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend ports [get_name $port]
+        }
+    }
+    set region $side:*
+    if {$side eq "bottom"} {
+        lassign $south_pin_span first last
+        set region [format "bottom:%.2f-%.2f" [expr {$first * $die_width}] [expr {$last * $die_width}]]
+    }
+    set_io_pin_constraint -pin_names $ports -region $region
+    lappend sided {*}$ports
+}
+foreach port [get_ports *] {
+    if {[get_name $port] ni $sided} {
+        error "pins: port [get_name $port] belongs to no edge"
+    }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+save_stage 2_1_floorplan

@@ -1,0 +1,95 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of rtb by stage
+# ============================================================================
+
+set design_name    rtb
+set kit            $::env(PLATFORM_DIR)
+set build_dir      $::env(BUILD_DIR)
+set netlist        $::env(SYNTH_NETLIST)
+set project_dir    [file normalize [file join [file dirname [info script]] ..]]
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+set lib_dir        $kit/lib/NLDM
+set tech_lef       $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef      $kit/lef/fakeregfile_128x64.lef
+set macro_lib      $lib_dir/fakeregfile_128x64.lib
+set macro_master   fakeregfile_128x64
+set dont_use       {DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Hand-placed cells of the clock mux and the clock-gate wrappers
+set kept_cells     {u_clock_mux.u_*.u_* *.u_icg}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set layout_mode    func_a
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set utilization      0.56
+set aspect_limit     1.40
+set cell_growth      1.15
+set core_margin      1.08
+
+# Macro columns, west to east; each column is filled from the north edge.
+set column_sizes     {4 3 3}
+set column_x         {30.0 52.0 74.0}
+set macro_orient     MY
+set macro_gap_y      2.16
+set macro_halo       1.08
+set pin_channel      6.0
+
+# Pins by interface prefix
+set pin_sides {
+    left    {fab_* port_clk_west}
+    right   {ack_* eg_* port_clk_east}
+    bottom  {ring_* pll_a_clk pll_b_clk ring_clk rate_sel mux_rst_n port_rst_n ring_rst_n}
+    top     {scan_*}
+}
+# The clock, reset and ring pins take the middle of the south edge, so that
+# the clock mux, which is the root of the one tree, sits near the centre.
+set south_pin_span         {0.35 0.65}
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5 M7}
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_exclude     {u_clock_mux.* *reset_sync*}
+set scan_port_chains 8
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_pitch         4.32
+set m5_offset        0.90
+set mesh_width       1.6
+set mesh_pitch       20.0
+set mesh_offset      5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.65
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set supply_layers    {M8 M9}

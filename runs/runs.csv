@@ -1,0 +1,6 @@
+run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_scan_shift_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells
+001_first_placement,uncommitted,detail_place,30.2,0.0,312.1,0.0,754.1,9.2,0,not run,9720,57.1,43644
+002_endpoint_check,uncommitted,place (failed),,,,,,,,not run,,,
+003_endpoint_check_fixed,uncommitted,detail_place,30.2,0.0,312.1,0.0,754.1,9.2,0,not run,9720,57.1,43644
+004_mux_cells_held,uncommitted,detail_place,41.9,0.0,251.6,0.0,765.8,9.2,0,not run,,,
+005_chain_ends_north,uncommitted,detail_place,42.2,0.0,341.2,0.0,765.8,11.0,0,not run,9712,57.1,43700
