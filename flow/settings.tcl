@@ -10,7 +10,7 @@ set netlist        $::env(SYNTH_NETLIST)
 set project_dir    [file normalize [file join [file dirname [info script]] ..]]
 
 # ----------------------------------------------------------------------------
-# Libraries, slow corner
+# Libraries and corners
 # ----------------------------------------------------------------------------
 
 set lib_dir        $kit/lib/NLDM
@@ -21,6 +21,8 @@ set macro_lef      $kit/lef/fakeregfile_128x64.lef
 set macro_lib      $lib_dir/fakeregfile_128x64.lib
 set macro_master   fakeregfile_128x64
 set dont_use       {DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+set corner_views   {slow SS fast FF}
+set timing_corners {slow fast}
 
 # Hand-placed cells of the clock mux and the clock-gate wrappers
 set kept_cells     {u_clock_mux.u_*.u_* *.u_icg}
@@ -69,7 +71,8 @@ set tap_distance     25.0
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_exclude     {u_clock_mux.* *reset_sync*}
+# Mux registers and every synchronizer stay off the chains
+set scan_exclude     {u_clock_mux.* *reset_sync* *_sync.*}
 set scan_port_chains 8
 
 # ----------------------------------------------------------------------------
@@ -91,5 +94,32 @@ set mesh_offset      5.0
 
 set place_density    0.65
 set signal_layers    {M2 M7}
-set clock_layers     {M4 M7}
+set clock_layers     {M5 M7}
 set supply_layers    {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer  BUFx4_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew     30.0
+set clock_max_slew     60.0
+set macro_clock_pins   {rclk wclk}
+set hold_margin        10.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Largest setup miss on global routes from which detailed routing starts
+set route_slack_floor  20.0
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
