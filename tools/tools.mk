@@ -4,6 +4,7 @@
 # ============================================================================
 
 PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
+PYTHON_EXE    ?= /opt/eda/bin/python
 BUILD_DIR     ?= build/rtb
 THREADS       ?= 8
 RTL_FILES     ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
@@ -52,6 +53,58 @@ $(eval $(call layout_stage,2_3_pdn,pdn,$(BUILD_DIR)/2_2_scan_replace.odb))
 $(eval $(call layout_stage,3_1_place,place,$(BUILD_DIR)/2_3_pdn.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD_DIR)/3_1_place.odb))
 $(eval $(call layout_stage,3_3_detail_place,detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,4_1_cts,cts,$(BUILD_DIR)/3_3_detail_place.odb))
+$(eval $(call layout_stage,5_2_route,route,$(BUILD_DIR)/4_1_cts.odb))
+
+# The routed repair runs once a mode, in a session of its own.
+$(BUILD_DIR)/5_3_eco.odb: ECO_ARGS := ECO_MODE=func_a ECO_FROM=5_2_route ECO_TO=5_3_eco
+$(BUILD_DIR)/5_4_eco_scan.odb: ECO_ARGS := ECO_MODE=scan_shift ECO_FROM=5_3_eco ECO_TO=5_4_eco_scan
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb
+$(BUILD_DIR)/5_4_eco_scan.odb: $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_4_eco_scan.odb: flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(BUILD_DIR)/logs
+	$(ECO_ARGS) $(LAYPNR) flow/eco.tcl > $(BUILD_DIR)/logs/$(basename $(notdir $@)).log 2>&1 \
+	    || (tail -30 $(BUILD_DIR)/logs/$(basename $(notdir $@)).log; rm -f $@; exit 1)
+	@test -f $@
+
+eco: $(BUILD_DIR)/5_4_eco_scan.odb
+
+$(eval $(call layout_stage,6_final,final,$(BUILD_DIR)/5_4_eco_scan.odb))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the final layout
+# ----------------------------------------------------------------------------
+
+FINAL_GDS   ?= $(BUILD_DIR)/6_final.gds
+VIEWS_DIR   ?= $(BUILD_DIR)/views
+VIEW_MODES  := func_a func_b scan_shift
+VIEW_CORNERS := slow fast
+GDS_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+CELL_GDS    := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FINAL_GDS): $(BUILD_DIR)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/6_final.def --out $@ --platform $(PLATFORM_DIR) \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/6_gds.log; rm -f $@; exit 1)
+
+gds: $(FINAL_GDS)
+
+$(VIEWS_DIR)/rtb.lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=abstract $(LAYPNR) flow/views.tcl > $(BUILD_DIR)/logs/6_views_abstract.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/6_views_abstract.log; exit 1)
+
+$(VIEWS_DIR)/rtb_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=timing VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	    $(LAYPNR) flow/views.tcl > $(BUILD_DIR)/logs/6_views_$*.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/6_views_$*.log; exit 1)
+
+views: $(VIEWS_DIR)/rtb.lef \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rtb_$(mode)_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -68,8 +121,17 @@ $(BUILD_DIR)/reports/%.log: $(BUILD_DIR)/3_3_detail_place.odb flow/report_timing
 
 placed_timing: $(foreach mode,$(REPORT_MODES),$(BUILD_DIR)/reports/$(mode).log)
 
-$(LAYOUT_PNG): $(BUILD_DIR)/3_3_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_FILE=$(abspath $@) \
+$(BUILD_DIR)/reports/final_%.log: $(BUILD_DIR)/6_final.odb flow/report_timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(BUILD_DIR)/reports
+	REPORT_MODE=$* REPORT_STAGE=6_final $(LAYPNR) flow/report_timing.tcl > $@.tmp 2>&1 \
+	    || (tail -30 $@.tmp; exit 1)
+	@mv $@.tmp $@
+	@grep -h "^timing " $@
+
+final_timing: $(foreach mode,$(REPORT_MODES),$(BUILD_DIR)/reports/final_$(mode).log)
+
+$(LAYOUT_PNG): $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=$(abspath $@) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/logs/picture.log; exit 1)
 	@test -f $@
@@ -89,4 +151,4 @@ check-layout-bad:
 	fi
 
 .PHONY: synth floorplan scan_replace pdn place scan_stitch detail_place placed_timing picture \
-        check-layout-bad
+        cts route eco final gds views final_timing check-layout-bad
