@@ -5,22 +5,30 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-proc read_libraries {} {
-    global tech_lef cell_lefs macro_lef lib_dir macro_lib dont_use
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# each corner gets both thresholds and the macro, whose one view serves both.
+proc read_libraries {{corners slow}} {
+    global tech_lef cell_lefs macro_lef lib_dir macro_lib corner_views
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
     read_lef $macro_lef
 
-    # LVT first, so that it sets the units (ps, fF)
-    foreach vt {LVT SLVT} {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    set several [expr {[llength $corners] > 1}]
+    if {$several} { define_corners {*}$corners }
+    foreach corner $corners {
+        set view [dict get $corner_views $corner]
+        set scope [expr {$several ? [list -corner $corner] : {}}]
+        # LVT first, so that it sets the units (ps, fF)
+        foreach vt {LVT SLVT} {
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty {*}$scope [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${view}_nldm_*.lib.gz]
+            }
+            read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
         }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty {*}$scope $macro_lib
     }
-    read_liberty $macro_lib
 }
 
 # A constraint that names nothing is an error, not a warning.
@@ -63,10 +71,10 @@ proc check_endpoints {mode} {
     puts "endpoints: every endpoint of $mode is constrained"
 }
 
-proc load_stage {stage {mode ""}} {
+proc load_stage {stage {mode ""} {corners slow}} {
     global build_dir layout_mode kit dont_use signal_layers clock_layers
     if {$mode eq ""} { set mode $layout_mode }
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$stage.odb
     read_constraints $mode
     set_dont_use $dont_use

@@ -93,7 +93,7 @@ foreach count $column_sizes x $column_x {
     for {set i 0} {$i < $count} {incr i} {
         set y [expr {$y - $macro_height}]
         set y_row [expr {$core_margin + floor(($y - $core_margin) / $row_height) * $row_height}]
-        place_macro -macro_name [lindex $macros $next] -location [list $x $y_row] -orientation $macro_orient -exact
+        place_macro -macro_name [lindex $macros $next] -location [list $x $y_row] -orientation $macro_orient
         incr next
         set y [expr {$y_row - $macro_gap_y}]
     }

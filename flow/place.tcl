@@ -13,6 +13,12 @@ check_endpoints $layout_mode
 
 buffer_ports -inputs -outputs
 
+# Inputs under case analysis in this mode get no buffer from buffer_ports,
+# though they switch in scan shift, so they are buffered one by one.
+foreach {port cell} [list scan_clk $clock_leaf_buffer scan_mode $port_buffer] {
+    insert_buffer -buffer_cell $cell -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -174,11 +174,21 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set index 0
 foreach chain $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$index"]
-        $scan_in connect $previous
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $in_net
     }
+
+    # The scan inputs had no loads when the ports were buffered, so each
+    # gets its own buffer at its pin here.
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$in_buffer findITerm Y] connect $previous
     foreach name $chain {
         set inst [$block findInst $name]
         [$inst findITerm SI] connect $previous

@@ -93,6 +93,7 @@ set mesh_offset      5.0
 # ----------------------------------------------------------------------------
 
 set place_density    0.65
+set port_buffer      BUFx2_ASAP7_75t_L
 set signal_layers    {M2 M7}
 set clock_layers     {M5 M7}
 set supply_layers    {M8 M9}

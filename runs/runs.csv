@@ -4,3 +4,7 @@ run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_sca
 003_endpoint_check_fixed,uncommitted,detail_place,30.2,0.0,312.1,0.0,754.1,9.2,0,not run,9720,57.1,43644
 004_mux_cells_held,uncommitted,detail_place,41.9,0.0,251.6,0.0,765.8,9.2,0,not run,,,
 005_chain_ends_north,uncommitted,detail_place,42.2,0.0,341.2,0.0,765.8,11.0,0,not run,9712,57.1,43700
+006_clock_tree,uncommitted,cts,65.1,0.0,,,,9.9,,not run,10145,60,
+007_macro_pins_off_tracks,uncommitted,route (failed),28.5,0.0,,,,10.0,0,not run,,,
+008_first_routed_layout,uncommitted,final,52.2,0.0,338.4,0.0,762.0,-44.0,0,0,10268,60,
+009_routed_repairs,uncommitted,final,41.4,0.0,340.4,0.0,781.3,11.8,0,0,10392,61,55521
