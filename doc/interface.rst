@@ -367,6 +367,11 @@ Address    Name                       Type  Reset     Function
 0x18+r     ``DISCARD_COUNT(r)``       CNT   0         words discarded from receiver r
 =========  =========================  ====  ========  ==============================================
 
+A zero in ``RNR_TIMEOUT`` or ``RETX_TIMEOUT`` turns that recovery off. With
+the RNR timeout off, a lost RR after an RNR stops new flits for good, and with
+the retransmission timer off, a flit lost on its way to an enabled receiver
+is held for good. Both must therefore be nonzero while traffic runs.
+
 ``ECC_INJECT`` flips chosen bits of the next flit written after it is armed,
 as stored. Bit 0 arms it and clears itself when the flit is written. Bit 1
 selects a double error: bit b and bit (b + 1) mod 64 of the word. Bits 5:2
