@@ -62,6 +62,11 @@ set west_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf
 set west_pin [[lindex [$west getBPins] 0] getBBox]
 $west_buffer setLocation [expr {[$west_pin xMax] + 2 * $dbu}] [$west_pin yMin]
 $west_buffer setPlacementStatus PLACED
+
+# The root net kept the forwarded port's name from synthesis. A netlist
+# written from the layout would then join it to the port, so it is renamed.
+$port_clock_net rename port_clk
+
 global_connect
 detailed_placement
 

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 # M5 straps run over the macros too, where they cross the macro supply pins.
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}

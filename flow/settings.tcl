@@ -6,6 +6,7 @@
 set design_name    rtb
 set kit            $::env(PLATFORM_DIR)
 set build_dir      $::env(BUILD_DIR)
+file mkdir $build_dir/reports
 set netlist        $::env(SYNTH_NETLIST)
 set project_dir    [file normalize [file join [file dirname [info script]] ..]]
 
@@ -84,6 +85,11 @@ set rail_pitch       0.54
 set m5_width         0.12
 set m5_pitch         4.32
 set m5_offset        0.90
+# M8 straps stay under the 0.64 um width limit of the M6 pads in their via
+# stacks from M5, so they are narrow and twice as dense as the M9 mesh.
+set m8_width         0.544
+set m8_pitch         10.0
+set m8_offset        2.5
 set mesh_width       1.6
 set mesh_pitch       20.0
 set mesh_offset      5.0
