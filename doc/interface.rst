@@ -230,7 +230,9 @@ sequence number. An SREJ that finds the queue full is dropped and counted in
 ``QUEUE_DROP_COUNT``. An entry issues only if its sequence number still lies
 in the sent window and receiver r has not yet acknowledged that flit;
 otherwise it is dropped at issue. A slot freed and written again is never
-resent in place of its old occupant.
+resent in place of its old occupant. The queues of the eight receivers are
+served round robin, so no receiver's queued resend waits while another
+receiver keeps requesting.
 
 4.6 Duties of a receiver
 ------------------------
