@@ -31,7 +31,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Synthesis, floorplan, placement, equivalence and simulation rules

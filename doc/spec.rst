@@ -637,11 +637,44 @@ routing layers against this plan; and the SLVT share. Each fails on a miss.
 14. Model-checking results
 ==========================
 
-The results of the two Murphi models (sizes, states, run time, what each
-leaves out, and the decisions they forced) are recorded in the README that
-accompanies the models.
+Two Murphi models were checked before the bitmap, window and decoder RTL
+was committed. Their sizes and results from ``make model`` are given below.
+
+=====================  ========  ==========  =======  ===============================================
+Model                  Slots     States      Time     Checks
+=====================  ========  ==========  =======  ===============================================
+ack messages           2         654,175     30 s     ownership, data, order, stuck window
+window pipeline        2         6,247,871   68 s     R1, R3, R7, credits equal frees, timed progress
+=====================  ========  ==========  =======  ===============================================
+
+Three slots did not finish within five minutes in either model, so both
+run at two slots with sequence numbers modulo 5, two receivers and resend
+queues of depth 2. The models found that a newly enabled receiver could not
+send a valid word before its first flit was sent, and that a zero RNR or
+retransmission timeout can stall the port. The interface specification now
+states the receiver's duty and the effect of a zero timeout. What each model
+leaves out, the decisions taken and the faults planted to show that each
+invariant can fail are listed in the README beside the models.
 
 15. RTL freeze
 ==============
 
-RTL freeze is not yet declared.
+The RTL is frozen at commit ``d794266``, the last commit that changed a file
+under ``rtl/``. Later changes to the RTL are made as an ECO, with the RTL and
+test changes kept as a patch. The figures at the freeze are given below.
+
+=======================================  =============================================
+Item                                     Value
+=======================================  =============================================
+``SLOTS``                                128, the largest accepted value
+synthesized cells                        40,044 (8,709 registers)
+placed instances                         43,700 cells, 4,488 taps, 10 macros
+routed instances                         about 55,500 cells with hold buffers and taps
+core                                     110.322 x 154.170 um (17,008 um2), aspect 1.40
+die                                      112.698 x 156.330 um (17,618 um2)
+utilization after placement              57.1% (cells, taps and macros over the core)
+=======================================  =============================================
+
+The synthesized design is smaller than the plan's estimate of 50,000
+instances, so ``SLOTS`` stays at 128, which comes nearest. The die area can
+now join the limits as a goal.
