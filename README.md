@@ -20,12 +20,11 @@ clock mux and ring node at the south edge.
 
 ## Status
 
-The design passed the whole sign-off run (`SIGNOFF PASS rtb: 28 passed`)
-on the layout of run 011, built at commit 095c921, and the project's own
-checks passed on the same layout. That run was made on a layout built stage
-by stage during development, not by `make signoff` from a clean checkout,
-so the release run is still to be made. The RTL is frozen at commit
-d794266 with `SLOTS` = 128.
+The design is signed off. `make signoff` on a clean checkout of commit
+f804d92 rebuilt every result, passed the project's own checks and gave
+`SIGNOFF PASS rtb: 29 passed` (run 012, excerpt in `runs/`). The RTL is
+frozen at commit d794266 with `SLOTS` = 128. Later commits add bench tests
+and records only, and CI checks the bench.
 
 Closed: RTL, testbench (12 runs, 30 of 30 and 20 of 20 mutants caught,
 99.3% lines and 99.2% branches covered), protocol models, three-mode
@@ -41,8 +40,8 @@ specified 2.0 mW, so they are estimates.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run of run 011 (commit
-095c921) unless the row names another source. Times are at the slow corner
+The figures below come from `make signoff` on commit f804d92 (run 012,
+equal to run 011) unless the row names another source. Times are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Required | Measured | Source |
