@@ -11,3 +11,4 @@ run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_sca
 010_structure_drc,88d61c6,signoff layout groups (VSS drop 3.38%),48.5,0.0,347.5,0.0,781.2,12.8,0,0,10256,61,
 011_grid_pitch,095c921,signoff PASS,45.8,0.0,340.5,0.0,781.6,11.3,0,0,10280,61.1,55631
 012_release,f804d92,make signoff from clean: SIGNOFF PASS,45.8,0.0,340.5,0.0,781.6,11.3,0,0,10280,61.1,55631
+013_hold_cells_trial,19d64e0 + trial,final (not kept),20.0,0.0,,,,12.2,0,not run,10150,60,
