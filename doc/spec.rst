@@ -576,7 +576,7 @@ resend        SREJ, a queued resend whose slot is freed and rewritten before it
               issues, nine lost flits to one receiver, a lost final acknowledge
               recovered by the timer
 selective     selective acknowledges, including one that is the last missing
-              acknowledge of a slot (credit within 6 cycles)
+              acknowledge of a slot (ack to freed-slot credit of 6 cycles against the bound of 7)
 rnr           RNR, a corrupted RR after RNR, the RNR timeout
 enable        receivers enabled and disabled in traffic, ``FIRST_SEQ(r)``,
               single-receiver masks with a flit lost at an unaddressed receiver,

@@ -50,7 +50,7 @@ equal to run 011) unless the row names another source. Times are at the slow cor
 | Reduced rate, func_b | 800 MHz (1.25 ns) | setup slack +340.5 ps | sign-off slack |
 | Hold, every mode, FF and SS | 0 ps or more, 8 ps uncertainty | +11.3 ps (FF), +30.0 ps (SS) | sign-off slack |
 | Throughput | 1 flit per cycle | 1.000 | bench workload |
-| Ack to freed-slot credit | 7 cycles or fewer | 5 as the bench counts (6 by the count of the interface specification, section 10) | bench assertion, window and selective runs |
+| Ack to freed-slot credit | 7 cycles or fewer | 6, counted as the interface specification, section 10, defines it | bench assertion, window and selective runs |
 | SREJ to resent flit | 11 cycles or fewer | 9 | bench assertion, resend and window runs |
 | Insertion delay from each PLL pin | 350 ps or less | 268.9 ps (func_b), 267.4 ps (func_a) | `scripts/measure_clocks.tcl` |
 | Clock skew | 80 ps or less | 45.6 ps | `scripts/measure_clocks.tcl` |
