@@ -30,7 +30,9 @@ read_lef -library $kit/lef/fakeregfile_128x64.lef
 
 # Barred cells
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
-set_dont_use {DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# The fractional-drive cells (xp, x1p) are free, since the router reaches
+# their pins.
+set_dont_use {DFFHQx4* DFFLQx4* SDF*}
 
 # Design rules
 set_register_policy keep

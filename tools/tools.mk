@@ -14,10 +14,12 @@ LAYOUT_PNG    ?= doc/layout.png
 PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
 
 SDC_FILES     := $(wildcard constraints/*.sdc)
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
 LAYPNR        := laypnr -threads $(THREADS) -exit
 
-export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS
+HOOK_DIR      ?= tools/hooks
+
+export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS HOOK_DIR
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -54,7 +56,9 @@ $(eval $(call layout_stage,3_1_place,place,$(BUILD_DIR)/2_3_pdn.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD_DIR)/3_1_place.odb))
 $(eval $(call layout_stage,3_3_detail_place,detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,4_1_cts,cts,$(BUILD_DIR)/3_3_detail_place.odb))
-$(eval $(call layout_stage,5_2_route,route,$(BUILD_DIR)/4_1_cts.odb))
+$(eval $(call layout_stage,4_2_scan_order,scan_order,$(BUILD_DIR)/4_1_cts.odb))
+$(eval $(call layout_stage,4_3_cts_repair,cts_repair,$(BUILD_DIR)/4_2_scan_order.odb))
+$(eval $(call layout_stage,5_2_route,route,$(BUILD_DIR)/4_3_cts_repair.odb))
 
 # The routed repair runs once a mode, in a session of its own.
 $(BUILD_DIR)/5_3_eco.odb: ECO_ARGS := ECO_MODE=func_a ECO_FROM=5_2_route ECO_TO=5_3_eco
@@ -150,5 +154,6 @@ check-layout-bad:
 	    echo "check_layout_targets refused the bad layout, as it must"; \
 	fi
 
+
 .PHONY: synth floorplan scan_replace pdn place scan_stitch detail_place placed_timing picture \
-        cts route eco final gds views final_timing check-layout-bad
+        cts scan_order cts_repair route eco final gds views final_timing check-layout-bad
