@@ -393,9 +393,30 @@ core at aspect 1.40                        116 x 162 um
 =========================================  ==============  ==========
 
 East and west are the long edges. The synthesis estimate rests on about
-8,000 scan flops and 35,000 logic cells. The outline is recomputed from the
-first synthesis and placement, and the die area joins the limits as a goal
-at RTL freeze.
+8,000 scan flops and 35,000 logic cells.
+
+The first synthesis and placement gave the outline that the table above
+derives, and at RTL freeze it was fixed as the die below. The floorplan
+uses these dimensions, so a change of synthesis settings or of the barred
+cells leaves the die and the abstract unchanged, and the die area is a goal
+of the limits (at most 17,620 um2).
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+die                        112.698 x 156.330 um (17,618 um2)
+core                       110.538 x 154.170 um (17,042 um2), 1.08 um
+                           from each die edge
+aspect                     1.395, east and west the long edges
+rows                       571 rows of 2,047 sites
+=========================  ==========================================
+
+Utilization is checked after placement against 56% with a tolerance of 3
+points either way. Placement repair, scan replacement and the clock tree
+with its hold repair add several points that the outline cannot foresee
+exactly, and 3 points is the growth that a cell bar or a synthesis setting
+may move the placed area by without the die moving. The same tolerance
+applies to the routed layout.
 
 9.2 Placement
 -------------
@@ -670,7 +691,7 @@ Item                                     Value
 synthesized cells                        40,044 (8,709 registers)
 placed instances                         43,700 cells, 4,488 taps, 10 macros
 routed instances                         about 55,500 cells with hold buffers and taps
-core                                     110.322 x 154.170 um (17,008 um2), aspect 1.40
+core                                     110.538 x 154.170 um (17,042 um2), aspect 1.395
 die                                      112.698 x 156.330 um (17,618 um2)
 utilization after placement              57.1% (cells, taps and macros over the core)
 =======================================  =============================================

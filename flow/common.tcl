@@ -5,6 +5,16 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Steps that need the router's own commands are kept apart, in hook files
+# that the make include names.
+proc run_hook {name} {
+    set file [file join [expr {[info exists ::env(HOOK_DIR)] ? $::env(HOOK_DIR) : ""}] $name.tcl]
+    if {![file exists $file]} {
+        error "hook $name: no file $file (HOOK_DIR)"
+    }
+    uplevel #0 [list source $file]
+}
+
 # Stages up to placement time the slow corner alone. From the clock tree on,
 # each corner gets both thresholds and the macro, whose one view serves both.
 proc read_libraries {{corners slow}} {
@@ -137,4 +147,21 @@ proc check_supply_pins {} {
         error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
     }
     puts "supply: every supply pin is connected"
+}
+
+# Mean late arrival at clock pins; an unclocked pin is an error.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + $arrival}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+    return [get_pins -of_objects [all_registers -clock [get_clocks $clock] -cells] -filter "is_clock"]
 }

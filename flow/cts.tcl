@@ -115,6 +115,7 @@ proc register_leaves {root} {
 }
 
 set leaves [register_leaves $port_clock_net]
+set macro_buffers {}
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -154,36 +155,60 @@ foreach inst [$block getInsts] {
         -buffer_name ${name}_clock -net_name ${name}_clock
     puts [format "cts: %s clocked from %s, %.1f um from its leaf" [$inst getName] [$best getName] \
         [expr {$best_distance / double($dbu)}]]
+    set clock_net [[$inst findITerm [lindex $macro_clock_pins 0]] getNet]
+    lappend macro_buffers [list $inst [[$clock_net getFirstOutput] getInst] $best]
 }
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Constraints against the tree
+# Macro clocks against the register mean
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
-read_constraints $layout_mode
+# A macro buffer hangs on the net above a register leaf, and its wire and
+# load make the macro late against the registers. Each macro takes the tap
+# net and buffer size whose arrival at the slow corner comes nearest the
+# mean register arrival. The net one level higher is a tap too, and the
+# sizes are those of the tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_latency -digits 1
-report_clock_skew -digits 1
+set register_mean [mean_arrival [register_clock_pins port_clk]]
+puts [format "cts: mean register arrival %.1f ps at the slow corner" $register_mean]
 
-# ----------------------------------------------------------------------------
-# Repair at both corners
-# ----------------------------------------------------------------------------
-
-repair_design
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+foreach item $macro_buffers {
+    lassign $item macro buffer leaf_net
+    set clock_pins [get_pins [lmap pin $macro_clock_pins { string cat [$macro getName] / $pin }]]
+    set taps [list $leaf_net]
+    set driver [$leaf_net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend taps [$input getNet] }
+    }
+    set best {}
+    foreach tap $taps {
+        foreach size $clock_buffers {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $clock_pins]
+            set gap [expr {abs($arrival - $register_mean)}]
+            if {![llength $best] || $gap < [lindex $best 0]} {
+                set best [list $gap $tap $size $arrival]
+            }
+        }
+    }
+    lassign $best gap tap size arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts [format "cts: %s on %s through %s, %.1f ps against the mean %.1f ps" \
+        [$macro getName] [$tap getName] $size $arrival $register_mean]
+}
+set_dont_touch [get_cells [lmap item $macro_buffers { [lindex $item 1] getName }]]
 detailed_placement
-check_placement -verbose
-
 estimate_parasitics -placement
-report_clock_latency -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+
+check_placement -verbose
 report_design_area
 save_stage 4_1_cts

@@ -30,16 +30,10 @@ report_checks -path_delay min -group_path_count 3 -format end
 # Repair, reroute and extract
 # ----------------------------------------------------------------------------
 
-# Each round repairs on fresh extraction, routes the touched nets and
-# extracts again, and a round that makes timing worse is taken back. The
-# functional mode runs first. Scan shift follows for the hold of the ring
-# to port paths, which are crossings with no hold check in the functional
-# modes but share scan_clk in shift.
-repair_routed_timing \
-    -rounds 3 \
-    -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $build_dir/reports/${output}_drc.rpt]
+# The functional mode runs first. Scan shift follows for the hold of the
+# ring to port paths, which are crossings with no hold check in the
+# functional modes but share scan_clk in shift.
+run_hook routed_repair
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -52,7 +46,7 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/${output}_antenna.rpt
-check_wiring
+run_hook check_wiring
 detailed_route -check_only -output_drc $build_dir/reports/${output}_drc.rpt
 report_design_area
 

@@ -41,34 +41,25 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -dictionary $macros]
 
-# The core holds the synthesized cells grown for buffers, resizing and taps.
-set core_area   [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_height [expr {floor(sqrt($core_area * $aspect_limit) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
-# The columns must fit, which binds only a design far below its planned size.
+# The macro columns must fit the fixed core.
 set macro_master_obj [[ord::get_db] findMaster $macro_master]
 set macro_width  [expr {double([$macro_master_obj getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_obj getHeight]) / $dbu}]
 set column_height [expr {[tcl::mathfunc::max {*}$column_sizes] * ($macro_height + $macro_gap_y) + $macro_gap_y}]
 set column_width  [expr {[lindex $column_x end] + $macro_width + 2 * $pin_channel}]
-if {$core_height < $column_height} {
-    set core_height [expr {ceil($column_height / $row_height) * $row_height}]
-    puts "floorplan: core height raised to $core_height um to fit the macro columns"
-}
-set aspect_width [expr {$core_height / $aspect_limit}]
-if {$core_width < max($column_width, $aspect_width)} {
-    set core_width [expr {ceil(max($column_width, $aspect_width) / $site_width) * $site_width}]
-    puts "floorplan: core width raised to $core_width um to fit the macro columns"
+if {$core_height < $column_height || $core_width < $column_width} {
+    error "floorplan: the macro columns need $column_width x $column_height um, the core is $core_width x $core_height um"
 }
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.3f" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.3f, synthesized utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_height / $core_width}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Tracks

@@ -9,14 +9,24 @@ set stage $::env(REPORT_STAGE)
 
 # The final layout is timed with its tree and parasitics at both corners,
 # earlier ones with ideal clocks on placement estimates.
-set routed [file exists $build_dir/${stage}_[lindex $timing_corners 0].spef]
+set spef_file $build_dir/${stage}_[lindex $timing_corners 0].spef
+set routed [expr {[file exists $spef_file] || [string match 5_* $stage]}]
 if {$routed} {
     set ::clock_tree_built 1
     load_stage $stage $mode $timing_corners
     set_propagated_clock [all_clocks]
-    foreach corner $timing_corners {
-        read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    if {[file exists $spef_file]} {
+        foreach corner $timing_corners {
+            read_spef -corner $corner $build_dir/${stage}_$corner.spef
+        }
+    } else {
+        extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
     }
+} elseif {[string match 4_* $stage]} {
+    set ::clock_tree_built 1
+    load_stage $stage $mode $timing_corners
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 } else {
     load_stage $stage $mode
     estimate_parasitics -placement
@@ -27,7 +37,7 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 puts [format "timing %s: wns %.1f ps, tns %.1f ps, hold %.1f ps" $mode $wns $tns $hold]
-if {$routed} {
+if {$routed || [string match 4_* $stage]} {
     foreach corner $timing_corners {
         puts [format "timing %s %s: wns %.1f ps, tns %.1f ps, hold %.1f ps" $mode $corner \
             [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \

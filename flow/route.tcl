@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 4_1_cts $layout_mode $timing_corners
+load_stage 4_3_cts_repair $layout_mode $timing_corners
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -19,7 +19,7 @@ set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
 }
-set_net_routing -layers [join $clock_layers -] [get_nets $clock_nets]
+run_hook clock_layers
 puts "route: [llength $clock_nets] clock nets held to [join $clock_layers -]"
 
 # ----------------------------------------------------------------------------
@@ -38,7 +38,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin_global -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -62,6 +62,6 @@ if {[worst_slack -max] < -$route_slack_floor} {
 
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/5_2_antenna.rpt
-check_wiring
+run_hook check_wiring
 
 save_stage 5_2_route

@@ -21,7 +21,9 @@ set cell_lefs      [list $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set macro_lef      $kit/lef/fakeregfile_128x64.lef
 set macro_lib      $lib_dir/fakeregfile_128x64.lib
 set macro_master   fakeregfile_128x64
-set dont_use       {DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+# Only the flops without a scan twin are barred. The fractional-drive cells,
+# the kit's hold cells among them, route without a violation (run 016).
+set dont_use       {DFFHQx4* DFFLQx4*}
 set corner_views   {slow SS fast FF}
 set timing_corners {slow fast}
 
@@ -41,7 +43,11 @@ set layout_mode    func_a
 set site_name        asap7sc7p5t
 set utilization      0.56
 set aspect_limit     1.40
-set cell_growth      1.15
+
+# The outline is fixed at the die of the RTL freeze, which the outline
+# section of the specification derives from the synthesized area.
+set die_width        112.698
+set die_height       156.330
 set core_margin      1.08
 
 # Macro columns, west to east; each column is filled from the north edge.
@@ -114,10 +120,18 @@ set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_S
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer  BUFx4_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set ring_delay_buffer  BUFx2_ASAP7_75t_L
 set clock_max_skew     30.0
 set clock_max_slew     60.0
 set macro_clock_pins   {rclk wclk}
-set hold_margin        10.0
+
+# Hold margins by stage. The margins before routing cover the hold slack
+# that 1 in 100 endpoints loses from the tree estimate to extraction, and
+# the routed repair keeps only what separates the router's extraction from
+# the sign-off one. The clock uncertainty of 8 ps comes on top of each.
+set hold_margin_tree   3.0
+set hold_margin_global 2.0
+set hold_margin_routed 2.0
 
 # ----------------------------------------------------------------------------
 # Routing

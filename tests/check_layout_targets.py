@@ -30,7 +30,7 @@ CLOCK_PORTS = {"port": "pll_a_clk", "ring": "ring_clk"}
 
 def read_settings(path):
     names = ["kit", "macro_lef", "cell_lefs", "tap_master", "utilization", "aspect_limit",
-             "core_margin", "column_sizes", "macro_orient", "macro_halo", "pin_channel",
+             "die_width", "die_height", "core_margin", "column_sizes", "macro_orient", "macro_halo", "pin_channel",
              "pin_sides", "pin_layers_horizontal", "pin_layers_vertical", "scan_port_chains",
              "signal_layers", "supply_layers"]
     script = "set ::env(BUILD_DIR) . ; set ::env(SYNTH_NETLIST) . ;\n"
@@ -167,6 +167,11 @@ class Report:
 
 
 def check_outline(report, settings, die, components, masters):
+    outline = (float(settings["die_width"]), float(settings["die_height"]))
+    size = (die[2] - die[0], die[3] - die[1])
+    report.check(die[0] == 0 and die[1] == 0 and all(abs(a - b) < 0.0005 for a, b in zip(size, outline)),
+                 "die %.3f x %.3f um, fixed outline %.3f x %.3f um" % (size + outline))
+
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     width, height = core[2] - core[0], core[3] - core[1]
