@@ -56,12 +56,21 @@ set_false_path -hold -from [get_ports ring_node_id*]
 # Scan, north edge
 # ----------------------------------------------------------------------------
 
-set scan_inputs  [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$outside -max [expr {0.50 * $port_period}] $scan_inputs
 set_input_delay  {*}$outside -min 0.0                          $scan_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $port_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0                          $scan_outputs
+
+# The last chain holds the ring node's registers, so its pins are timed
+# against the clock that shifts them, ring_clk or scan_clk, both 10 ns.
+set ring_scan_input  [get_ports {scan_in[8]}]
+set ring_scan_output [get_ports {scan_out[8]}]
+set_input_delay  {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_scan_input
+set_input_delay  {*}$ring_outside -min 0.0                          $ring_scan_input
+set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_scan_output
+set_output_delay {*}$ring_outside -min 0.0                          $ring_scan_output
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

@@ -52,6 +52,7 @@ set_max_delay 10000.0 -ignore_clock_latency -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
 
 set ring_clock scan_clk
+set ring_period 10000.0
 source $here/ports.sdc
 
 # The sequencer enables pass between the PLL domains through two-flop
