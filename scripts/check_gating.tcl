@@ -3,14 +3,9 @@
 # Clock-gating checks at the port clock mux
 # ============================================================================
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [info script]] clock_checks_common.tcl]
 
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set kit         [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
-set margin      [setting GATING_MARGIN_PS 0.0]
+set margin [setting GATING_MARGIN_PS 0.0]
 
 if {![info exists ::env(GATING_DEF)] || ![file exists $::env(GATING_DEF)]} {
     puts "gating: FAIL, no layout to check (set GATING_DEF to a DEF)"
@@ -43,51 +38,15 @@ if {![info exists ::env(GATING_MODE)]} {
     exit 0
 }
 
+# ----------------------------------------------------------------------------
+# One mode and corner
+# ----------------------------------------------------------------------------
+
 set mode   $::env(GATING_MODE)
 set corner $::env(GATING_CORNER)
 
-# ----------------------------------------------------------------------------
-# Libraries of the corner
-# ----------------------------------------------------------------------------
-
-set views {slow SS typical TT fast FF}
-if {![dict exists $views $corner]} {
-    puts "gating: FAIL, unknown corner $corner"
-    exit 1
-}
-set view    [dict get $views $corner]
-set lib_dir $kit/lib/NLDM
-
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit/lef/fakeregfile_128x64.lef
-
-# LVT first, so that it sets the units (ps, fF). The macro has one view.
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${view}_nldm_*.lib.gz]] end]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-
-# ----------------------------------------------------------------------------
-# Layout, constraints and parasitics
-# ----------------------------------------------------------------------------
-
-read_def $::env(GATING_DEF)
-read_sdc $project_dir/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+load_layout gating $mode $corner $::env(GATING_DEF) [setting GATING_SPEF ""]
 sta::set_gated_clk_checks_enabled 1
-
-if {[setting GATING_SPEF ""] ne ""} {
-    read_spef $::env(GATING_SPEF)
-} else {
-    source $kit/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
 
 # ----------------------------------------------------------------------------
 # Checks at the gates and the OR3

@@ -3,13 +3,8 @@
 # Port clock insertion delay and skew by mode and corner
 # ============================================================================
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [info script]] clock_checks_common.tcl]
 
-set project_dir     [file normalize [file join [file dirname [info script]] ..]]
-set kit             [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set insertion_limit [setting CLOCK_INSERTION_PS 350.0]
 set skew_limit      [setting CLOCK_SKEW_PS 80.0]
 
@@ -44,51 +39,14 @@ if {![info exists ::env(CLOCK_MODE)]} {
     exit 0
 }
 
+# ----------------------------------------------------------------------------
+# One mode and corner
+# ----------------------------------------------------------------------------
+
 set mode   $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 
-# ----------------------------------------------------------------------------
-# Libraries of the corner
-# ----------------------------------------------------------------------------
-
-set views   {slow SS typical TT fast FF}
-if {![dict exists $views $corner]} {
-    puts "clocks: FAIL, unknown corner $corner"
-    exit 1
-}
-set view    [dict get $views $corner]
-set lib_dir $kit/lib/NLDM
-
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit/lef/fakeregfile_128x64.lef
-
-# LVT first, so that it sets the units (ps, fF). The macro has one view.
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${view}_nldm_*.lib.gz]] end]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-
-# ----------------------------------------------------------------------------
-# Layout, constraints and parasitics
-# ----------------------------------------------------------------------------
-
-read_def $::env(CLOCK_DEF)
-read_sdc $project_dir/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-if {[setting CLOCK_SPEF ""] ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-} else {
-    source $kit/setRC.tcl
-    # Clock nets are routed on M5 to M7, as in the layout's own estimate
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
+load_layout clocks $mode $corner $::env(CLOCK_DEF) [setting CLOCK_SPEF ""]
 
 # ----------------------------------------------------------------------------
 # Sinks of the port clock
