@@ -12,7 +12,7 @@ BENCH    := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MACRO_MODEL := rtl/macro/fakeregfile_128x64.sv
 KIT_CELLS   := build/kitcells/kit_cells.v
 
-.PHONY: all test ci bench mutants early check-layout model handoff own-checks signoff clean
+.PHONY: all test ci bench mutants early check-layout model handoff own-checks own-checks-bad signoff clean
 
 all: place
 
@@ -58,6 +58,15 @@ check-layout: $(PLACED_DEF)
 FINAL_DEF := build/rtb/6_final.def
 
 handoff: final gds views final_timing picture
+	$(MAKE) --no-print-directory handoff-tables
+
+# The views are no prerequisites, so that a missing view fails the tables
+# rather than starting a layout run.
+handoff-tables:
+	python3 scripts/handoff_tables.py --views $(VIEWS_DIR) --reports $(BUILD_DIR)/reports \
+	    --out doc/handoff_tables.rst
+
+.PHONY: handoff-tables
 
 # ----------------------------------------------------------------------------
 # Own checks of targets that the sign-off command does not measure
@@ -71,6 +80,69 @@ own-checks: handoff
 	$(MAKE) xcheck-rtl xcheck-synth
 	$(MAKE) scan-shift SCAN_ODB=build/rtb/6_final.odb
 	$(MAKE) equiv-place EQUIV_PLACED=build/rtb/6_final.odb
+
+# Every own check must refuse a bad input. Layouts are not committed, so the
+# clock cases are derived from the final layout each time they run.
+BAD_DEF    ?= $(FINAL_DEF)
+BAD_ODB    ?= build/rtb/6_final.odb
+BAD_DIR    ?= build/ownchecks/bad
+BAD_STAGES ?= 2
+BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad
+BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL
+
+# $(1) clock pin, $(2) layout copy with slow buffers before that pin
+define delay_clock_pin
+	@mkdir -p $(BAD_DIR)
+	@test -f $(BAD_DEF) || (echo "no layout $(BAD_DEF) to derive the bad case from"; exit 1)
+	@rm -f $(2)
+	DELAY_DEF=$(BAD_DEF) DELAY_OUT=$(2) DELAY_PIN='$(1)' DELAY_STAGES=$(BAD_STAGES) \
+	    openroad -no_init -threads 1 -exit tests/delay_clock_pin.tcl > $(2).log 2>&1 \
+	    || (tail -20 $(2).log; exit 1)
+	@test -f $(2)
+endef
+
+slvt-bad:
+	@mkdir -p $(BAD_DIR)
+	@if python3 scripts/check_slvt.py tests/cases/own_slvt_heavy.v > $(BAD_DIR)/slvt_bad.log 2>&1; then \
+	    echo "check_slvt passed a netlist that is mostly SLVT"; exit 1; \
+	fi
+	@grep "^check_slvt: FAIL, SLVT share .* is over" $(BAD_DIR)/slvt_bad.log \
+	    || (echo "check_slvt failed, but not on the SLVT share"; cat $(BAD_DIR)/slvt_bad.log; exit 1)
+
+clocks-bad:
+	$(call delay_clock_pin,u_store.gen_macro[0].u_sram.u_macro/wclk,$(BAD_DIR)/clocks_bad.def)
+	@if CLOCK_DEF=$(BAD_DIR)/clocks_bad.def openroad -no_init -exit scripts/measure_clocks.tcl \
+	        > $(BAD_DIR)/clocks_bad.log 2>&1; then \
+	    echo "measure_clocks passed a layout with a delayed macro clock"; exit 1; \
+	fi
+	@grep -q "latest .* u_store.gen_macro\[0\].u_sram.u_macro/wclk" $(BAD_DIR)/clocks_bad.log \
+	    || (echo "measure_clocks did not report the delayed macro clock as latest"; tail -20 $(BAD_DIR)/clocks_bad.log; exit 1)
+	@grep "^clocks: FAIL [a-z_]*/[a-z]*, .* over the limit" $(BAD_DIR)/clocks_bad.log \
+	    || (echo "measure_clocks failed, but on no limit"; tail -20 $(BAD_DIR)/clocks_bad.log; exit 1)
+
+gating-bad:
+	$(call delay_clock_pin,u_clock_mux.u_gate_a.u_icg/CLK,$(BAD_DIR)/gating_bad.def)
+	@if GATING_DEF=$(BAD_DIR)/gating_bad.def openroad -no_init -exit scripts/check_gating.tcl \
+	        > $(BAD_DIR)/gating_bad.log 2>&1; then \
+	    echo "check_gating passed a layout with a delayed gate clock"; exit 1; \
+	fi
+	@grep "^gating: FAIL [a-z_]*/[a-z]*, u_clock_mux.u_gate_a.u_icg enable hold slack" $(BAD_DIR)/gating_bad.log \
+	    || (echo "check_gating failed, but not on the enable hold of gate A"; tail -20 $(BAD_DIR)/gating_bad.log; exit 1)
+
+# One line a case, with the first failure line of its check
+own-checks-bad:
+	@mkdir -p $(BAD_DIR); failed=0; \
+	for case in $(BAD_CASES); do \
+	    log=$(BAD_DIR)/$$case.log; \
+	    if $(MAKE) --no-print-directory $$case SCAN_ODB=$(BAD_ODB) > $$log 2>&1; then \
+	        printf '%-17s refused  %s\n' $$case "$$(grep -h -m 1 -E '$(BAD_LINE)' $$log)"; \
+	    else \
+	        failed=$$((failed + 1)); printf '%-17s not seen to fail, see %s\n' $$case $$log; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: own-checks-bad slvt-bad clocks-bad gating-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
