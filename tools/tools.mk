@@ -11,6 +11,7 @@ RTL_FILES     ?= $(shell python3 -c "import json; print(*json.load(open('design.
 SYNTH_DIR     ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
 LAYOUT_PNG    ?= doc/layout.png
+ROUTED_PNG    ?= runs/layout_routed.png
 PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
 
 SDC_FILES     := $(wildcard constraints/*.sdc)
@@ -134,13 +135,20 @@ $(BUILD_DIR)/reports/final_%.log: $(BUILD_DIR)/6_final.odb flow/report_timing.tc
 
 final_timing: $(foreach mode,$(REPORT_MODES),$(BUILD_DIR)/reports/final_$(mode).log)
 
-$(LAYOUT_PNG): $(BUILD_DIR)/6_final.odb flow/picture.tcl
+$(LAYOUT_PNG): $(BUILD_DIR)/6_final.def flow/picture.py
+	@rm -f $@
+	$(PYTHON_EXE) flow/picture.py --def $(BUILD_DIR)/6_final.def \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $@ > $(BUILD_DIR)/logs/picture.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/picture.log; rm -f $@; exit 1)
+
+$(ROUTED_PNG): $(BUILD_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
+	@rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=$(abspath $@) \
-	    openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \
-	    || (tail -20 $(BUILD_DIR)/logs/picture.log; exit 1)
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture_routed.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/logs/picture_routed.log; exit 1)
 	@test -f $@
 
-picture: $(LAYOUT_PNG)
+picture: $(LAYOUT_PNG) $(ROUTED_PNG)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
