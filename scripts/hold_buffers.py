@@ -81,6 +81,11 @@ class Layout:
             return bool(MACRO_OUTPUT.match(pin))
         return pin in OUTPUT_PINS
 
+    def input_port(self, inst):
+        net = self.net_of.get((inst, "A"))
+        driver = self.driver.get(net, ("?", "?"))
+        return driver[1] if driver[0] == "PIN" else "?"
+
     def is_hold(self, inst):
         return inst.startswith("hold")
 
@@ -113,15 +118,25 @@ class Layout:
 
 def path_class(layout, source, endpoint):
     inst, pin = endpoint
-    source_name = unescape(source[0]) + "/" + source[1]
+    source_inst = unescape(source[0])
+    source_name = source_inst + "/" + source[1]
     end_name = unescape(inst)
+    if source[0] == "PIN" or source_inst.startswith("input"):
+        port = source[1] if source[0] == "PIN" else layout.input_port(source[0])
+        if port.startswith("scan_en"):
+            return "scan enable"
+        if port.startswith("scan_in"):
+            return "scan input"
+        return "input port capture"
     if pin == "SE" or "scan_en" in source_name or "scan_mode" in source_name:
         return "scan enable"
-    if end_name.startswith("u_ring_node") is False and unescape(source[0]).startswith("u_ring_node"):
+    if not end_name.startswith("u_ring_node") and source_inst.startswith("u_ring_node"):
         return "ring node to port, shift"
     if pin == "SI":
         return "scan input"
-    return "functional"
+    if layout.components.get(inst, "").startswith("fakeregfile"):
+        return "macro input"
+    return "register to register"
 
 
 def main():
