@@ -382,7 +382,8 @@ INPUT_GROUPS = {
         ("ring_node_id", r"ring_node_id\[\d+\]", "static", None),
     ],
     "scan": [
-        ("scan_in", r"scan_in\[\d+\]", "port", "port_clk_west"),
+        ("scan_in[0] to [7]", r"scan_in\[[0-7]\]", "port", "port_clk_west"),
+        ("scan_in[8], ring chain", r"scan_in\[8\]", "port", "ring"),
         ("scan_en", r"scan_en", "port", "port_clk_west"),
         ("scan_mode", r"scan_mode", "static", None),
     ],
@@ -394,7 +395,8 @@ OUTPUT_GROUPS = {
         ("ring_out_*", r"ring_out_(valid|data\[\d+\])", "ring"),
     ],
     "scan": [
-        ("scan_out", r"scan_out\[\d+\]", "port_clk_west"),
+        ("scan_out[0] to [7]", r"scan_out\[[0-7]\]", "port_clk_west"),
+        ("scan_out[8], ring chain", r"scan_out\[8\]", "ring"),
     ],
 }
 CLOCK_PINS = {"pll_a_clk", "pll_b_clk", "ring_clk", "scan_clk", "port_clk_west", "port_clk_east"}
@@ -413,8 +415,8 @@ def members(pins, pattern):
 
 
 # Early and late delay from the port clock master to each forwarded clock,
-# and in the functional modes the shortest and longest insertion of the ring
-# clock, rising edges
+# and the shortest and longest insertion of the clock of the ring node,
+# rising edges
 def reference_delays(view, mode):
     master, ring_clock, family = MODE_CLOCKS[mode]
     delays = {}
@@ -425,8 +427,6 @@ def reference_delays(view, mode):
             raise ViewError(f"{view.path}: expected one early and one late arc from {master} to {port}, "
                             f"found {len(early)} and {len(late)}")
         delays[port] = (early[0].rising(), late[0].rising())
-    if family == "scan":
-        return delays
     tree = []
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
         arcs = view.find(ring_clock, kind)
@@ -578,7 +578,7 @@ def interface_table(rows):
 
 
 def reference_table(references):
-    header = ["Mode", "Corner", "To port_clk_west", "To port_clk_east", "ring_clk insertion"]
+    header = ["Mode", "Corner", "To port_clk_west", "To port_clk_east", "Ring node clock insertion"]
     rows = [[f"``{mode}``", CORNERS[corner]] +
             [f"{ps(delays[key][0])} to {ps(delays[key][1])}" if key in delays else "stopped"
              for key in ("port_clk_west", "port_clk_east", "ring")]
