@@ -1,15 +1,15 @@
 name,figure,value
 rtb,bench_egress_flits_per_cycle,1
-rtb,cell_area_um2,7471.14
+rtb,cell_area_um2,6703.75
 rtb,core_area_um2,17041.6
 rtb,die_area_um2,17618.1
-rtb,excepted_endpoints,1540
+rtb,excepted_endpoints,1532
 rtb,exceptions,25
-rtb,hold_slack_ns,0.011349
+rtb,hold_slack_ns,0.006085
 rtb,max_delays_ns,12.191
 rtb,period_ns,0.941
-rtb,power_mw,110.237
-rtb,setup_slack_ns,0.045833
-rtb,synth_cells,40044
+rtb,power_mw,106.381
+rtb,setup_slack_ns,0.083044
+rtb,synth_cells,41395
 rtb,timed_endpoints,65171
-rtb,wire_length_um,406330
+rtb,wire_length_um,397203

@@ -153,9 +153,3 @@ reason = "address, write flag and data are held by the ring node while the reque
 scheme = "static"
 from   = ["ring_node_id"]
 reason = "a strap that is fixed while the block runs"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_node.out_data[30]"]
-to     = ["scan_out"]
-reason = "the ring chain's last register reaches its scan output only in scan shift, where the ring node runs on scan_clk"
