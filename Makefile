@@ -56,6 +56,9 @@ check-layout: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 
 FINAL_DEF := build/rtb/6_final.def
+# One set of extraction rules serves every corner, so the clock checks read
+# the routed parasitics of the slow corner at all three.
+FINAL_SPEF := build/rtb/6_final_slow.spef
 
 handoff: final gds views final_timing picture
 	$(MAKE) --no-print-directory handoff-tables
@@ -74,9 +77,10 @@ handoff-tables:
 
 own-checks: handoff
 	python3 scripts/check_slvt.py $(FINAL_DEF)
-	CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/measure_clocks.tcl
-	GATING_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_gating.tcl
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/measure_clocks.tcl
+	GATING_DEF=$(FINAL_DEF) GATING_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/check_gating.tcl
 	python3 tests/check_layout_targets.py --def build/rtb/3_3_detail_place.def --settings flow/settings.tcl
+	python3 tests/check_layout_targets.py --def $(FINAL_DEF) --settings flow/settings.tcl
 	$(MAKE) xcheck-rtl xcheck-synth
 	$(MAKE) scan-shift SCAN_ODB=build/rtb/6_final.odb
 	$(MAKE) equiv-place EQUIV_PLACED=build/rtb/6_final.odb

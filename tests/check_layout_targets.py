@@ -315,7 +315,8 @@ def clock_ports_of(net, drivers, net_of, masters, components, memo, depth=0):
 
 
 def through_buffers(net, loads, net_of, components):
-    # The loads of a net, seen through the buffers that repair put on it.
+    # The loads of a net, seen through the buffers, hold cells and inverter
+    # pairs that repair put on it.
     reached = []
     queue = [net]
     visited = set()
@@ -326,7 +327,7 @@ def through_buffers(net, loads, net_of, components):
         visited.add(current)
         for inst, pin in loads.get(current, []):
             master = components.get(inst, {}).get("master", "")
-            if inst != "PIN" and master.startswith("BUF") and pin == "A":
+            if inst != "PIN" and master.startswith(("BUF", "HB", "INV")) and pin == "A":
                 queue.append(net_of.get((inst, "Y")))
             else:
                 reached.append((inst, pin))
