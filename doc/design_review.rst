@@ -216,3 +216,91 @@ plan.
      - Receivers answer every duplicate with their current cumulative N(R),
        in an RR, or in an RNR while not ready.
      - resend run
+
+3. Findings of the layout closure
+=================================
+
+The closure of the first signed-off layout read its constraints, flow,
+records and picture against the specification, and the hand-off views
+against what the top needs. The findings below changed the flow, the
+constraints or the bench. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan derived the die from the synthesized cell area in every
+       run, so a change of synthesis settings or of the barred cells moved
+       the die and the abstract.
+     - medium
+     - Die and core are fixed at the outline of the RTL freeze, and the
+       layout-target check compares the placed die with it.
+     - layout-target check, run 016
+   * - C2
+     - A hold margin of 10 ps was applied at the tree, at global route and
+       on extraction, on top of the 8 ps hold uncertainty.
+     - medium
+     - Margins of 3, 2 and 2 ps from the measured correlation of hold slack
+       between the tree estimate and extraction.
+     - runs 014 and 015
+   * - C3
+     - Chains were ordered before the tree existed, and 2,723 links joined
+       flops on different clock leaves, each a hold path over the skew
+       between them.
+     - medium
+     - The chains are restitched after the tree so that flops of one leaf
+       follow each other (350 leaf changes).
+     - run 015, scan shift simulation
+   * - C4
+     - In ``scan_shift`` the ring node took ``scan_clk`` 118 ps ahead of the
+       port registers, and 115 hold buffers made up that skew.
+     - low
+     - A delay chain on the ring clock select's ``scan_clk`` input brings
+       the ring node to the port registers' mean arrival.
+     - run 015
+   * - C5
+     - The fractional-drive cells, the kit's hold cells among them, were
+       barred with no reason.
+     - medium
+     - They are free in synthesis and layout. The router reaches their pins
+       with no violation.
+     - run 016, sign-off DRC and routing
+   * - C6
+     - The macros were clocked 5 to 20 ps after the mean register arrival,
+       and skew rose to 45.6 ps.
+     - low
+     - Each macro takes the tap net and buffer size whose arrival is nearest
+       the register mean.
+     - run 016, clock check
+   * - C7
+     - The repair at the tree stage removed the buffer of ``port_rst_n``.
+     - medium
+     - Port buffers are BUFx2, placed explicitly, and kept from placement on.
+     - run 016, sign-off electrical
+   * - C8
+     - The pins of the ring node's chain were timed against the port clock,
+       so the chain's first input met the port-to-ring crossing bound.
+     - low
+     - ``scan_in[8]`` and ``scan_out[8]`` are timed against the clock that
+       shifts the ring node.
+     - run 016, sign-off slack
+   * - C9
+     - The bench dated each credit one cycle early and printed an ack to
+       credit latency of 5 where the interface specification gives 6.
+     - low
+     - The credit is sampled after the cycle count moves, and the bound of 7
+       is asserted on the specification's count.
+     - window and selective runs
+   * - C10
+     - The abstract closed M8 and M9 over the whole block, so the top could
+       not take its grid across it.
+     - medium
+     - M1 to M7 are closed over the block, and M8 and M9 only at the block's
+       own straps.
+     - hand-off views

@@ -7,14 +7,18 @@
 Thornaby-RTB integration notes
 =================================
 
-Thornaby-RTB is a hard block of 116 x 162 um (core, an estimate until RTL
-freeze) holding the retention buffer of one broadcast port. Four are placed
-on the I/O base die. These notes give what the die must provide around each
-block. Port behaviour and registers are defined in the Thornaby-RTB interface
-specification, and the design in the Thornaby-RTB specification.
+Thornaby-RTB is a hard block of 112.698 x 156.330 um (die, Thornaby-RTB
+specification, section 15) holding the retention buffer of one broadcast
+port. Four are placed on the I/O base die. These notes give what the die
+must provide around each block. Port behaviour and registers are defined in
+the Thornaby-RTB interface specification, and the design in the
+Thornaby-RTB specification.
 
 1. Clocking the partners
 ========================
+
+1.1 Partner clocks
+------------------
 
 The fabric, the ack senders and the die-to-die adapter must be clocked from
 the block's forwarded clocks: the fabric from ``port_clk_west``, the ack
@@ -32,6 +36,49 @@ their own test or reset state during test.
 
 ``pll_a_clk`` and ``pll_b_clk`` must both run whenever ``mux_rst_n`` is 1.
 ``ring_clk`` may be stopped only while no ring access is under way.
+
+1.2 Forwarded clocks in the die constraints
+-------------------------------------------
+
+``port_clk_west`` and ``port_clk_east`` carry ``port_clk``, each driven by
+a buffer from the block's clock tree, which balances them with the edge
+registers. In the block's constraints each is a generated clock on its
+output port, divided by 1 and ``-combinational`` from the root of the port
+clock, with ``port_clk`` as master. Through ``port_clk`` they follow the
+clock of the mode, as listed below.
+
+==============  ==================  ===========  =================================
+Mode            Master at the pin   Period       Forwarded clocks carry
+==============  ==================  ===========  =================================
+``func_a``      ``pll_a_clk``       941 ps       ``pll_a_clk`` through branch A
+``func_b``      ``pll_b_clk``       1,250 ps     ``pll_b_clk`` through branch B
+``scan_shift``  ``scan_clk``        10 ns        ``scan_clk`` through the scan branch
+==============  ==================  ===========  =================================
+
+The die's constraints must time a partner clocked from a forwarded pin as a
+register of the mode's PLL clock, with the delay through the block in its
+clock latency. Each Liberty model has a combinational clock arc from the
+master pin to each forwarded pin (section 8.3 gives its delay), so a timer
+that propagates the PLL clock through the block reaches the partner's
+registers without further constraints, and the paths between partner and
+block are timed as single-cycle paths of one clock. Where the die's
+constraints name the forwarded clocks, they must define them as the block
+does, as below for an instance ``u_rtb0`` in ``func_a``. ::
+
+    create_generated_clock -name rtb0_port_clk_east -source [get_pins u_rtb0/pll_a_clk] \
+        -master_clock pll_a_clk -divide_by 1 -combinational [get_pins u_rtb0/port_clk_east]
+    set_propagated_clock [get_clocks rtb0_port_clk_east]
+
+A ``create_clock`` on a forwarded pin must never be used, because it would
+start a new clock at zero latency there and drop the delay through the
+block from every partner path. The paths between the partners and the
+block take the uncertainty of ``port_clk`` in the mode (28 ps setup in
+``func_a``, 38 ps in ``func_b``, 8 ps hold), which the port budgets assume.
+
+In the models of ``func_a`` and ``func_b`` the forwarded pins have arcs
+from the mode's own PLL clock only, so the idle PLL clock never reaches the
+partners. The die is therefore timed one mode at a time, with the models
+and constraints of that mode.
 
 2. Reset
 ========
@@ -186,24 +233,135 @@ clock mux, the synchronizers and the macros are not on a chain.
 8. Hand-off views
 =================
 
-The project builds the views below from its own checkout.
+8.1 Views
+---------
 
-=================  ===============================================================
-View               Use at the die level
-=================  ===============================================================
-GDS                merged into the die layout; DRC and LVS of the die
-LEF                abstract for floorplan and routing: outline, pins on their
-                   edges and layers, supply pins on M9, obstructions up to M7
-Liberty, per mode  timing of the block at its ports in ``func_a``, ``func_b``
-                   and ``scan_shift`` for the die's timing
-netlist            die-level simulation, equivalence and scan pattern
-                   generation, with the chain order
-SPEF               parasitics of the block for flat die timing and to check the
-                   Liberty models
-SDC, three modes   the block's clocks, generated clocks on the forwarded ports,
-                   port budgets and exceptions with their reasons; the die's
-                   constraints take the clock definitions and budgets from it
-=================  ===============================================================
+The views of release 1.0 are listed below. ``make handoff`` builds them
+from the final layout, and writes the GDS and SPEF files to the build folder
+and the others to its ``views`` folder.
+
+=================================  ==============  ======  ========================================  =======
+File                               Mode            Corner  Use at the die level                      Made by
+=================================  ==============  ======  ========================================  =======
+``6_final.gds``                    all             all     merged into the die layout, DRC and LVS   run 016
+                                                           of the die
+``views/rtb.lef``                  all             all     abstract for floorplan and routing        run 016
+``views/rtb.v``                    all             all     die-level simulation, equivalence and     run 016
+                                                           scan pattern generation, with the chain
+                                                           order
+``6_final_slow.spef``              all             SS      parasitics for flat die timing and to     run 016
+                                                           check the Liberty models
+``6_final_fast.spef``              all             FF      as the SS file, with the same parasitics  run 016
+``views/rtb_func_a_slow.lib``      ``func_a``      SS      timing at the ports, setup                run 016
+``views/rtb_func_a_fast.lib``      ``func_a``      FF      timing at the ports, hold                 run 016
+``views/rtb_func_b_slow.lib``      ``func_b``      SS      timing at the ports, setup                run 016
+``views/rtb_func_b_fast.lib``      ``func_b``      FF      timing at the ports, hold                 run 016
+``views/rtb_scan_shift_slow.lib``  ``scan_shift``  SS      timing at the ports, setup                run 016
+``views/rtb_scan_shift_fast.lib``  ``scan_shift``  FF      timing at the ports, hold                 run 016
+``views/rtb_func_a.sdc``           ``func_a``      both    the block's clocks, generated clocks on   run 016
+                                                           the forwarded ports, port budgets and
+                                                           exceptions, for the block's netlist
+``views/rtb_func_b.sdc``           ``func_b``      both    as for ``func_a``                         run 016
+``views/rtb_scan_shift.sdc``       ``scan_shift``  both    as for ``func_a``                         run 016
+=================================  ==============  ======  ========================================  =======
+
+The kit has one set of extraction rules, so the two SPEF files hold the
+same parasitics under their corner names, and the corners differ only in
+their cell libraries.
+
+The kit's SRAM macro has an abstract and a typical timing view but no
+layout, so its ten instances are empty cells in the GDS. The die's DRC and
+LVS must treat them as black boxes.
+
+Each Liberty model is written in a timer session with its own corner alone
+loaded, so the FF model holds FF clock-to-output times for the hold checks
+of the die. Every output has two clock-to-output arcs from its clock, and
+the one with ``sdf_cond`` of ``1'b1`` holds the early times. The capacitance
+of an output pin stands for the block's own wire to the port, and its
+tables count it in the load. The resets and ``rate_sel`` are asynchronous,
+and ``ring_node_id`` and ``scan_mode`` static, so their models carry setup
+arcs to the first register only and no hold arcs. The die's constraints
+must give paths into them the exceptions of the block's own constraints,
+which bound them with ``set_max_delay -ignore_clock_latency`` and exclude
+them from hold.
+
+8.2 Constraints
+---------------
+
+The SDC of each mode is written by the timer from the block's constraints
+once they are read, in the session of the SS model. Every period, budget and
+bound in it is a number, and it sources no file. It therefore reads without
+the sign-off installation, whose budget helper the block's own port
+constraints source, and it reads in a plain timer session with the
+delivered netlist and either SPEF file. The port delays count from the clock
+pin of one edge register of the block (``-reference_pin``), the one nearest
+the mean clock arrival, so the file applies to the block's netlist and not
+to the Liberty models. ``set_driving_cell`` is left out, because the die's
+own cells drive the ports, and every output keeps its load of 4 fF.
+
+8.3 Port timing
+---------------
+
+The tables below are generated from the Liberty models, the SDC and the
+abstract of run 016 by ``make handoff-tables``. Each row gives the worst pin
+of an interface group at 20 ps transition on every data and clock pin and
+4 fF beyond the capacitance of each output pin, in ps. For inputs, Late is
+the setup time and Early the hold time at the pin. For outputs, Late is the
+longest and Early the shortest clock-to-output time. Both are referred to
+the clock edge that the group's budget counts from, which is the forwarded
+clock at ``port_clk_west`` for the fabric and scan pins, the one at
+``port_clk_east`` for the ack and egress pins, and the insertion delay of
+the ring node's clock for the ring ports and the ring chain's scan pins
+(``ring_clk`` in the functional modes, ``scan_clk`` through the ring clock
+select in ``scan_shift``). Setup figures take the late reference
+for inputs and the early one for outputs, and hold figures the other, with
+no credit for the clock path that the reference and the registers share.
+This is also what a timer of the die sees through the models.
+
+Partner is the external delay of the SDC, which is the partner's share,
+and Block the block's share, the period less the partner's share and the
+setup uncertainty. The setup margin is Block less Late. The hold margin of
+an input is the partner's minimum delay of 0 less the hold uncertainty of
+8 ps and the hold time, and that of an output the shortest clock-to-output
+time less the hold uncertainty. For the asynchronous and static inputs,
+which have neither a budget at the die nor a hold check, Late is the setup
+time at the clock pin named beside the worst pin, and Block gives the
+bound of the block's constraints.
+
+A path that starts or ends at a data pin of the SRAM macro rests on its
+typical-only timing view, so its figures are marked as estimates. Each
+timing session of the views lists the ports whose paths reach a macro data
+pin, and the sentence before each table says whether that mode has any.
+Figures inside the models that pass through the macros, such as the
+minimum period of each clock, are estimates.
+
+.. include:: handoff_tables.rst
+   :start-after: .. timing-tables
+   :end-before: .. abstract-tables
+
+In run 016 the hold margin of the egress outputs at FF is the smallest
+margin of the tables. A partner clocked from ``port_clk_east`` must fit its
+own clock insertion and hold time into it. A partner clocked from
+``ring_clk`` or ``scan_clk`` at the die rather than from a forwarded pin
+launches earlier than the reference by the delay in the table of reference
+delays, which adds that delay to the hold time that its paths into the
+block must meet. The die must balance the test controller's clock with
+``port_clk_west`` in ``scan_shift`` or pad ``scan_in`` and ``scan_en`` by
+that much.
+
+8.4 Abstract
+------------
+
+The abstract closes every signal layer, M1 to M7, over the whole block. The
+supply layers M8 and M9 are obstructed only at the block's own straps,
+which the flow copies into the abstract from a detailed abstract of the
+same layout. The die may route across the block on M8 and M9 between the
+straps and lay its M9 grid onto the VDD and VSS pins. The tables below are
+generated from the abstract with those above.
+
+.. include:: handoff_tables.rst
+   :start-after: .. abstract-tables
+   :end-before: .. end-tables
 
 The block's own static IR drop is held to 3% per rail from its M9 supply
 pins. The drop of the die grid to those pins adds to it and must be budgeted
@@ -213,7 +371,7 @@ at the die level.
 =======
 
 The pins of each interface lie on one edge, as below. East and west pins
-are on M4 and M6, north and south pins on M5.
+are on M4 and M6, north and south pins on M5 and M7.
 
 =====  =====  ==================================================================
 Edge   Pins   Interfaces

@@ -535,11 +535,22 @@ LVT, estimate     90         300         390
 SLVT, estimate    75         260         335
 ================  =========  ==========  ==========
 
-Macro clock pins may arrive up to 40 ps before the register tree as useful
-skew, within the 80 ps target. The edge registers get no useful skew, because
-port budgets count from their mean arrival. SLVT cells are limited to 35% of
+The macro clock pins are taken off the tree while it is built, since the
+tree builder would give them a tree of their own that arrives far ahead of
+the registers. Each macro then gets a buffer beside its clock pins, fed from
+the net above its nearest register leaf or from the net one level higher,
+and of the size whose arrival at the slow corner comes nearest the mean
+register arrival. The edge registers get no useful skew, because port
+budgets count from their mean arrival. SLVT cells are limited to 35% of
 cells, and LVT is used freely elsewhere. The clock-gating checks at the three
 mux gates are timed in both functional modes.
+
+In ``scan_shift`` the ring node takes ``scan_clk`` through the ring clock
+select, and the port registers take it through the scan branch gate, the
+mux root and the port tree. A chain of buffers on the select's ``scan_clk``
+input brings the ring node's mean arrival within half a buffer delay of the
+port registers', so that the paths between them need no hold buffers.
+``ring_clk`` does not pass the chain.
 
 11. Power and IR drop
 =====================
@@ -557,7 +568,11 @@ figure of the first routed layout.
 ==================
 
 Nine scan chains are built after the first global placement and stitched by
-location. The chains are listed below.
+location. Once the tree stands, each chain is stitched again so that flops
+on one clock leaf follow each other, because a link between two leaves is a
+hold path across the skew between them. The leaves keep the order of the
+placed chain, and each chain keeps its flops and its last flop, which is no
+synchronizer stage. The chains are listed below.
 
 =======  ============  ================================  ======================
 Chain    Clock         Contents                          Length
@@ -699,3 +714,29 @@ utilization after placement              57.1% (cells, taps and macros over the 
 The synthesized design is smaller than the plan's estimate of 50,000
 instances, so ``SLOTS`` stays at 128, which comes nearest. The die area can
 now join the limits as a goal.
+
+16. Changes since the RTL freeze
+================================
+
+No file under ``rtl/`` has changed since the freeze. The changes below are
+to the flow, the constraints, the bench and the hand-off views. Each names the
+run record that gives its reason and figures, or the bench where the bench
+carries it.
+
+=======================================  ======================================================  ==========
+Change                                   Reason                                                  Record
+=======================================  ======================================================  ==========
+M8 and M9 strap pitch halved             VSS drop of 3.38% at the west macro column              run 011
+bench runs from the protocol models      the models' counterexamples, kept as tests              bench
+die and core fixed at the freeze         synthesis settings moved the die and the abstract       run 016
+hold margins of 3, 2 and 2 ps            10 ps at each repair, on top of the 8 ps uncertainty    run 014
+chains restitched by clock leaf          1,514 hold buffers on links between leaves              run 015
+delay chain on the ring shift clock      the ring node clocked 118 ps ahead in ``scan_shift``    run 015
+macro clock taps and sizes by arrival    macros clocked 5 to 20 ps after the register mean       run 016
+fractional-drive cells free              the bar took out the hold cells, which route cleanly    run 016
+port buffers BUFx2 and kept              repair removed the buffer of ``port_rst_n``             run 016
+ring chain scan pins on the ring clock   the chain's input met the port-to-ring crossing bound   run 016
+ack-to-credit count in the bench         the bench dated each credit one cycle early             bench
+abstract open on M8 and M9               the top could not take its grid across the block        run 017
+router's own commands in hooks           the layout scripts keep to OpenROAD's commands          run 016
+=======================================  ======================================================  ==========
