@@ -243,26 +243,26 @@ and the others to its ``views`` folder.
 =================================  ==============  ======  ========================================  =======
 File                               Mode            Corner  Use at the die level                      Made by
 =================================  ==============  ======  ========================================  =======
-``6_final.gds``                    all             all     merged into the die layout, DRC and LVS   run 016
+``6_final.gds``                    all             all     merged into the die layout, DRC and LVS   run 017
                                                            of the die
-``views/rtb.lef``                  all             all     abstract for floorplan and routing        run 016
-``views/rtb.v``                    all             all     die-level simulation, equivalence and     run 016
+``views/rtb.lef``                  all             all     abstract for floorplan and routing        run 017
+``views/rtb.v``                    all             all     die-level simulation, equivalence and     run 017
                                                            scan pattern generation, with the chain
                                                            order
-``6_final_slow.spef``              all             SS      parasitics for flat die timing and to     run 016
+``6_final_slow.spef``              all             SS      parasitics for flat die timing and to     run 017
                                                            check the Liberty models
-``6_final_fast.spef``              all             FF      as the SS file, with the same parasitics  run 016
-``views/rtb_func_a_slow.lib``      ``func_a``      SS      timing at the ports, setup                run 016
-``views/rtb_func_a_fast.lib``      ``func_a``      FF      timing at the ports, hold                 run 016
-``views/rtb_func_b_slow.lib``      ``func_b``      SS      timing at the ports, setup                run 016
-``views/rtb_func_b_fast.lib``      ``func_b``      FF      timing at the ports, hold                 run 016
-``views/rtb_scan_shift_slow.lib``  ``scan_shift``  SS      timing at the ports, setup                run 016
-``views/rtb_scan_shift_fast.lib``  ``scan_shift``  FF      timing at the ports, hold                 run 016
-``views/rtb_func_a.sdc``           ``func_a``      both    the block's clocks, generated clocks on   run 016
+``6_final_fast.spef``              all             FF      as the SS file, with the same parasitics  run 017
+``views/rtb_func_a_slow.lib``      ``func_a``      SS      timing at the ports, setup                run 017
+``views/rtb_func_a_fast.lib``      ``func_a``      FF      timing at the ports, hold                 run 017
+``views/rtb_func_b_slow.lib``      ``func_b``      SS      timing at the ports, setup                run 017
+``views/rtb_func_b_fast.lib``      ``func_b``      FF      timing at the ports, hold                 run 017
+``views/rtb_scan_shift_slow.lib``  ``scan_shift``  SS      timing at the ports, setup                run 017
+``views/rtb_scan_shift_fast.lib``  ``scan_shift``  FF      timing at the ports, hold                 run 017
+``views/rtb_func_a.sdc``           ``func_a``      both    the block's clocks, generated clocks on   run 017
                                                            the forwarded ports, port budgets and
                                                            exceptions, for the block's netlist
-``views/rtb_func_b.sdc``           ``func_b``      both    as for ``func_a``                         run 016
-``views/rtb_scan_shift.sdc``       ``scan_shift``  both    as for ``func_a``                         run 016
+``views/rtb_func_b.sdc``           ``func_b``      both    as for ``func_a``                         run 017
+``views/rtb_scan_shift.sdc``       ``scan_shift``  both    as for ``func_a``                         run 017
 =================================  ==============  ======  ========================================  =======
 
 The kit has one set of extraction rules, so the two SPEF files hold the
@@ -303,7 +303,7 @@ own cells drive the ports, and every output keeps its load of 4 fF.
 ---------------
 
 The tables below are generated from the Liberty models, the SDC and the
-abstract of run 016 by ``make handoff-tables``. Each row gives the worst pin
+abstract of run 017 by ``make handoff-tables``. Each row gives the worst pin
 of an interface group at 20 ps transition on every data and clock pin and
 4 fF beyond the capacitance of each output pin, in ps. For inputs, Late is
 the setup time and Early the hold time at the pin. For outputs, Late is the
@@ -339,7 +339,7 @@ minimum period of each clock, are estimates.
    :start-after: .. timing-tables
    :end-before: .. abstract-tables
 
-In run 016 the hold margin of the egress outputs at FF is the smallest
+In run 017 the hold margin of the egress outputs at FF is the smallest
 margin of the tables. A partner clocked from ``port_clk_east`` must fit its
 own clock insertion and hold time into it. A partner clocked from
 ``ring_clk`` or ``scan_clk`` at the die rather than from a forwarded pin

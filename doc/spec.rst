@@ -668,7 +668,10 @@ The project's own scripts measure the targets that the sign-off command does
 not: insertion delay and skew from each PLL pin through the mux to every
 clock pin including the macros, in ``func_a`` and ``func_b``; utilization on
 the placed design; pin edges, macro orientation, keep-outs, chains and
-routing layers against this plan; and the SLVT share. Each fails on a miss.
+routing layers against this plan, on the placed and on the final layout;
+and the SLVT share. Each fails on a miss, and each has been seen to refuse
+an input made bad on purpose (``make own-checks-bad``). The clock checks
+read the routed extraction of the final layout.
 
 14. Model-checking results
 ==========================

@@ -15,14 +15,15 @@ written reason. The bar also took out the kit's hold cells (HB1xp67 to
 HB4xp67) and the smallest logic cells. A first try lifted it on the flow of
 run 014, which still derived the die from the synthesized area. Synthesis
 gave 41,405 cells of 8,100 um2 against 40,054 of 8,604 um2, the derived
-core shrank to 16,001 um2, and global route overflowed::
+core shrank to 16,001 um2, and global route overflowed. The router
+reported that 6% of the die asked for more tracks than detailed routing can
+fill, up to 134% near the south edge, and the route stage stopped::
 
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 134% near (35.3, 2.3) um
-    Error: route.tcl, 57 route: setup misses by 280.5 ps on global routes, so detailed routing is not started
+    route: setup misses by 280.5 ps on global routes, so detailed routing is not started
 
 With the outline fixed at the freeze (run 015), the same synthesis placed at
 54.4% and routed with no violation. The router's last pass on the first
-detailed route ended at 0 violations, ``check_wiring`` found 0 faults and
+detailed route ended at 0 violations, the wiring check found 0 faults and
 the antenna check 0 violations, so the router reaches the pins of these
 cells. The bar is lifted in ``tools/synth.tcl`` and ``flow/settings.tcl``.
 

@@ -15,3 +15,4 @@ run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_sca
 014_hold_buffer_count,9db0a04,final (measurement),39.9,0.0,338.9,0.0,781.0,12.0,0,0,10411,61.1,55631
 015_hold_causes,uncommitted,final (not signed off),6.7,0.0,202.5,0.0,781.6,7.9,0,not run,10142,59.5,
 016_closure_layout,ec4a763,signoff --record: SIGNOFF PASS,83.0,0.0,310.9,0.0,753.9,6.1,0,0,9644,56.6,54601
+017_release,b9539e1,make signoff from clean: SIGNOFF PASS,83.0,0.0,310.9,0.0,753.9,6.1,0,0,9644,56.6,54601

@@ -14,7 +14,7 @@ scan_shift) on one layout with one clock tree.
 
 <img src="doc/layout.png" alt="Final layout, cells coloured by unit" width="480">
 
-The picture shows the final layout of run 016: the ten macros in three
+The picture shows the final layout of run 017: the ten macros in three
 columns facing east, the standard cells coloured by unit (ingress to the
 west, the store's read registers and egress to the east, the ack decoders,
 bitmap and window to the south) and the pins by edge (fabric on the west
@@ -26,10 +26,11 @@ between units is approximate. A routed view is in
 
 ## Status
 
-The layout of release 1.0 is signed off. A whole sign-off run with
-`--record` on the layout of commit ec4a763 gave `SIGNOFF PASS rtb: 28
-passed` with both goals met (run 016, excerpt in `runs/`), and the
-project's own checks passed on it. The RTL is frozen at commit
+This is release 1.0. `make signoff` on a clean checkout of commit b9539e1
+rebuilt every result from synthesis to GDS and the hand-off views, passed
+the project's own checks and gave `SIGNOFF PASS rtb: 29 passed` with both
+goals met (run 017, record and excerpt in `runs/`). Later commits add
+records and documents only. The RTL is frozen at commit
 d794266 with `SLOTS` = 128, and nothing under `rtl/` has changed since. The
 changes since the freeze, to the flow, the constraints, the bench and the
 views, are listed in the specification, section 16.
@@ -53,8 +54,8 @@ egress outputs keep the smallest hold margin of the hand-off tables
 
 ## Targets and results
 
-The figures below come from the sign-off run of run 016 on the layout of
-commit ec4a763 unless the row names another source. Times are at the slow corner (SS,
+The figures below come from `make signoff` on commit b9539e1 (run 017)
+unless the row names another source. Times are at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Required | Measured | Source |
@@ -78,7 +79,7 @@ commit ec4a763 unless the row names another source. Times are at the slow corner
 | No unknown control output after reset | none | none on RTL and synthesized netlist | `make xcheck-rtl xcheck-synth` |
 | Scan shift through nine chains | every chain | 8 x 1,074 to 1,075 flops, 1 x 77, all pass | `make scan-shift` on the final layout |
 | Size | about 50,000 instances | 41,395 synthesized, 50,113 routed cells plus 4,488 taps, 10 macros | sign-off size and placement |
-| Hold buffers | (none specified) | 3,561 (7,455 in run 014) | `scripts/hold_buffers.py`, run 016 |
+| Hold buffers | (none specified) | 3,561 (7,455 in run 014) | `scripts/hold_buffers.py` on the layout of runs 016 and 017 |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc, lvs |
 
 ## Building and testing
