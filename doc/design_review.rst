@@ -272,11 +272,13 @@ constraints or the bench. None changed the RTL.
        with no violation.
      - run 016, sign-off DRC and routing
    * - C6
-     - The macros were clocked 5 to 20 ps after the mean register arrival,
-       and skew rose to 45.6 ps.
+     - The own clock check read the routed layout on placement estimates,
+       where skew showed 45.6 ps. On the extraction it was 27.7 ps, but the
+       macros, clocked 5 to 20 ps after the mean register arrival, were
+       still the latest pins.
      - low
-     - Each macro takes the tap net and buffer size whose arrival is nearest
-       the register mean.
+     - The check reads the routed extraction. Each macro takes the tap net
+       and buffer size whose arrival is nearest the register mean.
      - run 016, clock check
    * - C7
      - The repair at the tree stage removed the buffer of ``port_rst_n``.
