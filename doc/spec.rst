@@ -445,7 +445,7 @@ that must cross them.
 
 Pins are grouped by interface on the edges below. Pins on the east and west
 edges use M4 and M6 (pitch 48 nm and 64 nm), which give more than 2,000
-tracks each along 162 um. Pins on the north and south edges use M5.
+tracks each along 162 um. Pins on the north and south edges use M5 and M7.
 
 =====  =====  ==================================================================
 Edge   Pins   Interfaces

@@ -127,7 +127,7 @@ Cell area                          10,392 um2, utilization 61%
 SLVT cells                         1,137 (2.2% of logic cells)
 Clock buffers                      250, all SLVT
 Clock pin slew, typical corner     53.3 ps at most (``func_a``)
-Hold buffers                       about 7,400 in four repairs
+Hold buffers                       7,455 in four repairs (run 014)
 Global route overflow              0, 21.8% of tracks in use
 Router violations                  0 after the last repair
 Antenna violations                 0

@@ -60,7 +60,7 @@ tree stage setup WNS, ``func_a``     +60.7 ps         +42.5 ps
 global route setup WNS, ``func_a``   +33.7 ps         +3.0 ps
 routed setup WNS / TNS, ``func_a``   +39.9 / 0 ps     +6.7 / 0 ps
 routed setup WNS / TNS, ``func_b``   +338.9 / 0 ps    +202.5 / 0 ps
-routed setup WNS, ``scan_shift``     +781.0 ps        +781.6 ps
+routed setup WNS / TNS, shift        +781.0 / 0 ps    +781.6 / 0 ps
 routed hold, ``func_a`` FF           +12.0 ps         +7.9 ps
 routed hold, ``scan_shift`` FF       +10.0 ps         +3.3 ps
 routed cell area                     10,411 um2       10,142 um2
