@@ -188,7 +188,9 @@ passes P(r), P(r) moves to the base.
 
 Words are checked in this order. A word from a disabled receiver is ignored
 and not counted. Every other word that is discarded is counted in that
-receiver's ``DISCARD_COUNT``.
+receiver's ``DISCARD_COUNT``. From release 1.1 on, a word with a bad CRC
+from an enabled receiver r is also counted in ``CRC_ERROR_COUNT`` and sets
+bit r of ``CRC_ERROR_RX``, whatever its other fields hold (section 6.3).
 
 ==============================  ==========================================================
 Word                            Outcome
@@ -344,8 +346,11 @@ asserted, because the port side is not clocked then.
 6.3 Registers
 -------------
 
-All registers are 16 bits. Counters saturate at 0xFFFF, and a write of any
-value clears them. Bits not listed read 0 and ignore writes.
+All registers are 16 bits. Counters (CNT) saturate at 0xFFFF, and a write
+of any value clears them. A write to an RW1C register clears the bits
+written as 1 and leaves the others. Bits not listed read 0 and ignore
+writes. Addresses 0x0F and 0x20 hold registers from release 1.1 on; in
+release 1.0 they return error.
 
 =========  =========================  ====  ========  ==============================================
 Address    Name                       Type  Reset     Function
@@ -365,9 +370,19 @@ Address    Name                       Type  Reset     Function
 0x0C       ``OVERRUN_COUNT``          CNT   0         flits dropped without credit
 0x0D       ``QUEUE_DROP_COUNT``       CNT   0         SREJ dropped on a full queue, all receivers
 0x0E       ``RETX_COUNT``             CNT   0         flits resent by the timer
+0x0F       ``CRC_ERROR_COUNT``        CNT   0         words with a bad CRC from enabled receivers;
+                                                      every such word counts, up to eight in one cycle
 0x10+r     ``FIRST_SEQ(r)``           RO    0         [9:0] first flit whose row includes r
 0x18+r     ``DISCARD_COUNT(r)``       CNT   0         words discarded from receiver r
+0x20       ``CRC_ERROR_RX``           RW1C  0x0000    [7:0] bit r set by a word with a bad CRC from
+                                                      enabled receiver r
 =========  =========================  ====  ========  ==============================================
+
+A word with a bad CRC that is on ``ack_data[r]`` with ``ack_valid[r]`` in
+cycle t is counted in ``CRC_ERROR_COUNT`` and ``CRC_ERROR_RX`` from cycle
+t + 3 on, as in ``DISCARD_COUNT(r)``. Whether r is enabled is taken in
+cycle t + 1, the cycle in which the word is checked. ``CRC_ERROR_COUNT``
+adds every bad word of a cycle, up to eight, and stops at 0xFFFF.
 
 A zero in ``RNR_TIMEOUT`` or ``RETX_TIMEOUT`` turns that recovery off. With
 the RNR timeout off, a lost RR after an RNR stops new flits for good, and with
@@ -478,6 +493,10 @@ a rate switch and traffic                             ``port_clk`` stops; nothin
 a reversal of ``rate_sel`` during a switch            the switch completes, then the new value is acted on
 a counter event and a write that clears the counter   the clear wins; the event is not counted
 in the same cycle
+bad CRCs and a write that clears ``CRC_ERROR_COUNT``  the clear wins: the counter reads 0 afterwards, and the
+in the same cycle                                     words of that cycle are not counted (as every counter)
+a bad CRC from r and a write to ``CRC_ERROR_RX``      the new error wins: bit r stays set, whether or not the
+in the same cycle                                     write clears it; other bits written as 1 are cleared
 ``inject_done`` and an ``ECC_INJECT`` write in the    the write wins; the register holds the written value
 same cycle
 ====================================================  ===========================================================
