@@ -33,6 +33,8 @@ UNITS = [
 ]
 OTHER_NAME   = "other cells"
 OTHER_COLOUR = 0xC8C8C8
+MARK_NAME    = "ECO 1 cells"
+MARK_COLOUR  = 0xE0001B
 
 # The fab_, ack_ and eg_ pins take the colour of the unit that they serve.
 PIN_GROUPS = [
@@ -67,6 +69,7 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--mark", help="cells whose names start with this are drawn apart")
     return parser.parse_args()
 
 
@@ -302,6 +305,8 @@ def main():
     unit_shapes = {name: layer(colour) for name, _, colour in UNITS}
     macro_shapes = {name: layer(colour, 0x000000) for name, _, colour in UNITS}
 
+    marked_shapes = layer(MARK_COLOUR) if arguments.mark else None
+
     counts = defaultdict(Counter)
     for name, master, x, y, orient in design["components"]:
         if LEFT_OUT.match(name):
@@ -310,7 +315,10 @@ def main():
             raise ValueError(f"no LEF size for {master} ({name})")
         box = cell_box(sizes[master], x, y, orient, units)
         unit = assigned.get(name)
-        if unit is None:
+        if arguments.mark and name.startswith(arguments.mark):
+            marked_shapes.insert(box)
+            counts["marked"]["cells"] += 1
+        elif unit is None:
             other_shapes.insert(box)
             counts[OTHER_NAME]["unnamed" if name in flat else "named"] += 1
         elif master in blocks:
@@ -375,6 +383,10 @@ def main():
     for name, _, colour in UNITS:
         legend_line(name, colour)
     legend_line(OTHER_NAME, OTHER_COLOUR)
+    if arguments.mark:
+        if not counts["marked"]["cells"]:
+            raise ValueError(f"no cell starts with {arguments.mark}")
+        legend_line(MARK_NAME, MARK_COLOUR)
     y_line -= round(LINE_PX * dbu_per_px / 2)
     legend_line("Pins")
     for name, _, colour in PIN_GROUPS:

@@ -1,0 +1,102 @@
+# ============================================================================
+# eco1_patch.tcl
+# Functional patch of ECO 1 on the released layout
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco1_settings.tcl]
+set start $::env(ECO_START)
+set patch $::env(ECO_PATCH)
+
+# The released database lies in another folder
+set ::clock_tree_built 1
+set build_dir [file dirname $start]
+load_stage [file rootname [file tail $start]] $layout_mode $timing_corners
+set build_dir $::env(BUILD_DIR)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+source $patch
+
+# Only the new cells move: every other cell is locked while they are placed,
+# repaired and legalized, and placed again afterwards.
+set locked {}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[string match $prefix* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+global_placement -incremental -density $eco_density
+detailed_placement
+
+# Repair on placement estimates before routing
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin_global -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Nets of cells that repair added or resized are routed again too
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend eco_touched [$net getName] }
+    }
+}
+
+# Wires of nets whose pins changed are routed again
+set rewired 0
+foreach name [lsort -unique $eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco: [llength [lsort -unique $eco_touched]] nets touched, $rewired of them had wires"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and check
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $build_dir/reports/5_5_eco1_patch_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/5_5_eco1_patch_antenna.rpt
+run_hook check_wiring
+
+set rules $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 5_5_eco1_patch

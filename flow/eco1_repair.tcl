@@ -1,0 +1,63 @@
+# ============================================================================
+# eco1_repair.tcl
+# Routed repair of ECO 1 with the released cells locked
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco1_settings.tcl]
+set mode   $::env(ECO_MODE)
+set input  $::env(ECO_FROM)
+set output $::env(ECO_TO)
+
+set ::clock_tree_built 1
+load_stage $input $mode $timing_corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set rules $kit/rcx_patterns.rules
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# ----------------------------------------------------------------------------
+# Repair with the released cells locked
+# ----------------------------------------------------------------------------
+
+# The released cells keep their places: only the patch's cells and the
+# buffers that repair adds may move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+puts "eco: [llength $locked] released cells locked"
+
+run_hook routed_repair
+
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/${output}_antenna.rpt
+run_hook check_wiring
+detailed_route -check_only -output_drc $build_dir/reports/${output}_drc.rpt
+report_design_area
+
+save_stage $output
