@@ -40,6 +40,7 @@ mutants:
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed design
@@ -60,22 +61,27 @@ FINAL_DEF := build/rtb/6_final.def
 # the routed parasitics of the slow corner at all three.
 FINAL_SPEF := build/rtb/6_final_slow.spef
 
-handoff: final gds views final_timing picture
+# Release 1.1 is release 1.0 with ECO 1: its views come from the ECO layout,
+# and the tables of the integration notes from those views.
+handoff: eco-handoff
+
+# Release 1.0 alone, with its tables in the build folder
+handoff-1.0: final gds views final_timing picture
 	$(MAKE) --no-print-directory handoff-tables
 
 # The views are no prerequisites, so that a missing view fails the tables
 # rather than starting a layout run.
 handoff-tables:
 	python3 scripts/handoff_tables.py --views $(VIEWS_DIR) --reports $(BUILD_DIR)/reports \
-	    --out doc/handoff_tables.rst
+	    --out $(BUILD_DIR)/handoff_tables.rst
 
-.PHONY: handoff-tables
+.PHONY: handoff-1.0 handoff-tables
 
 # ----------------------------------------------------------------------------
 # Own checks of targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
 
-own-checks: handoff
+own-checks: handoff-1.0
 	python3 scripts/check_slvt.py $(FINAL_DEF)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/measure_clocks.tcl
 	GATING_DEF=$(FINAL_DEF) GATING_SPEF=$(FINAL_SPEF) openroad -no_init -exit scripts/check_gating.tcl
@@ -91,8 +97,8 @@ BAD_DEF    ?= $(FINAL_DEF)
 BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
-BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad
-BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL
+BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad
+BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -149,6 +155,60 @@ own-checks-bad:
 .PHONY: own-checks-bad slvt-bad clocks-bad gating-bad
 
 # ----------------------------------------------------------------------------
+# ECO 1: frozen table, bench and own checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+ECO_FROZEN := signoff/rtb_eco1_frozen.toml
+
+# The frozen table lists the gates that the patch removes, so it is written
+# from the patch summary and committed.
+eco-frozen: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --summary $(ECO_DIR)/patch.json --start $(ECO_RELEASE).def --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --summary $(ECO_DIR)/patch.json --start $(ECO_RELEASE).def --out $(ECO_FROZEN) --check
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j $(THREADS)
+
+eco-mutants: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1-mutants -j $(THREADS)
+
+ECO_OWN := build/ownchecks/eco1
+
+eco-own-checks: eco-handoff
+	python3 scripts/check_slvt.py $(ECO_DIR)/6_final.def
+	CLOCK_DEF=$(ECO_DIR)/6_final.def CLOCK_SPEF=$(ECO_DIR)/6_final_slow.spef openroad -no_init -exit scripts/measure_clocks.tcl
+	GATING_DEF=$(ECO_DIR)/6_final.def GATING_SPEF=$(ECO_DIR)/6_final_slow.spef openroad -no_init -exit scripts/check_gating.tcl
+	python3 tests/check_layout_targets.py --def $(ECO_DIR)/6_final.def --settings flow/settings.tcl
+	$(MAKE) xcheck-rtl xcheck-synth RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_DIR)/1_synth.v SIM_ROOT=$(ECO_OWN)
+	$(MAKE) scan-shift SCAN_ODB=$(ECO_DIR)/6_final.odb SIM_ROOT=$(ECO_OWN)
+	$(MAKE) equiv-place EQUIV_PLACED=$(ECO_DIR)/6_final.odb RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-eco1
+
+# The ECO's own checks on inputs that they must refuse: a vector file with
+# one register flag changed, and a frozen table that lacks one removed gate
+eco-vectors-bad: $(ECO_DESIGN)
+	@rm -rf $(BAD_DIR)/eco-vectors && mkdir -p $(BAD_DIR)/eco-vectors
+	cp $(ECO_SRC)/tests/cases/*.hex $(BAD_DIR)/eco-vectors/
+	sed -i '0,/^5/s/^5/1/' $(BAD_DIR)/eco-vectors/registers.hex
+	@! cmp -s $(ECO_SRC)/tests/cases/registers.hex $(BAD_DIR)/eco-vectors/registers.hex
+	@if $(MAKE) --no-print-directory eco-vectors ECO_CASES=$(BAD_DIR)/eco-vectors > $(BAD_DIR)/eco-vectors.log 2>&1; then \
+	    echo "eco-vectors passed a changed vector file"; exit 1; fi
+	@grep "^eco-vectors: FAIL" $(BAD_DIR)/eco-vectors.log
+
+eco-frozen-bad: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
+	@mkdir -p $(BAD_DIR)
+	grep -q '^    "_' $(ECO_FROZEN)
+	awk '/^    "_/ && !done { done = 1; next } { print }' $(ECO_FROZEN) > $(BAD_DIR)/eco_frozen_bad.toml
+	@if python3 scripts/eco_frozen.py --summary $(ECO_DIR)/patch.json --start $(ECO_RELEASE).def \
+	        --out $(BAD_DIR)/eco_frozen_bad.toml --check > $(BAD_DIR)/eco-frozen.log 2>&1; then \
+	    echo "eco_frozen passed a table without a removed gate"; exit 1; fi
+	@grep "^eco_frozen: FAIL" $(BAD_DIR)/eco-frozen.log
+
+.PHONY: eco-frozen eco-frozen-check eco-bench eco-mutants eco-own-checks eco-vectors-bad eco-frozen-bad
+
+# ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -156,6 +216,8 @@ signoff:
 	rm -rf build/*
 	$(MAKE) own-checks
 	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) eco-frozen-check eco-own-checks
+	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -168,7 +230,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout
+CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants
 
 ci:
 	@passed=0; failed=0; \

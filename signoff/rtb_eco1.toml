@@ -1,0 +1,43 @@
+# ============================================================================
+# rtb_eco1.toml
+# Sign-off configuration of ECO 1 on release 1.0
+# ============================================================================
+
+include = ["signoff/rtb.limits.toml", "signoff/rtb_block.toml", "signoff/rtb_eco1_frozen.toml"]
+name    = "rtb-eco1"
+design  = "build/eco1/src/design.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The patched RTL, synthesized anew, is what the ECO layout is compared with.
+[files]
+synth = "build/eco1/1_synth.v"
+def   = "build/eco1/6_final.def"
+gds   = "build/eco1/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO figures against the released layout
+# ----------------------------------------------------------------------------
+
+# Bounds from the synthesized patch, specification section 17.3
+[[goal]]
+figure = "cells_added"
+max    = 1184
+
+[[goal]]
+figure = "cells_removed"
+max    = 335
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 6968
