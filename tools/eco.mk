@@ -33,13 +33,17 @@ $(ECO_DESIGN): $(ECO_PATCH) $(RELEASED)
 eco-src: $(ECO_DESIGN)
 
 # The patched model writes the patched vector files again, byte for byte.
+ECO_CASES ?= $(ECO_SRC)/tests/cases
+
 eco-vectors: $(ECO_DESIGN)
 	rm -rf $(ECO_DIR)/vectors
 	mkdir -p $(ECO_DIR)/vectors/model
 	cp $(ECO_SRC)/model/*.py $(ECO_DIR)/vectors/model/
 	python3 $(ECO_DIR)/vectors/model/gen_vectors.py
-	@for file in $(ECO_SRC)/tests/cases/*.hex; do \
-	    cmp $$file $(ECO_DIR)/vectors/tests/cases/$$(basename $$file) || exit 1; \
+	@test -n "$$(ls $(ECO_CASES)/*.hex)"
+	@for file in $(ECO_CASES)/*.hex; do \
+	    cmp $$file $(ECO_DIR)/vectors/tests/cases/$$(basename $$file) \
+	        || { echo "eco-vectors: FAIL, $$file is not what the patched model gives"; exit 1; }; \
 	done; echo "eco-vectors: the patched model gives every patched vector file"
 
 # ----------------------------------------------------------------------------
