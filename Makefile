@@ -209,6 +209,28 @@ eco-frozen-bad: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
 .PHONY: eco-frozen eco-frozen-check eco-bench eco-mutants eco-own-checks eco-vectors-bad eco-frozen-bad
 
 # ----------------------------------------------------------------------------
+# DRC on further seeds (outside CI)
+# ----------------------------------------------------------------------------
+
+# The sign-off command checks a sample of the die's 10 um windows. Each seed
+# draws another sample, in a run of its own; the windows that they checked
+# together are counted from their cut files.
+DRC_SEEDS    ?= 1 2 3 4 5 6 7 8
+DRC_CONFIG   ?= $(ECO_CONFIG)
+DRC_PARALLEL ?= 4
+DRC_OUT      := build/signoff/drc-seeds
+DIE_BOX      := 0 0 $(shell awk '/^set die_width/ { w = $$3 } /^set die_height/ { h = $$3 } END { print w, h }' flow/settings.tcl)
+
+drc-seeds:
+	@mkdir -p $(DRC_OUT)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	    'signoff run $(DRC_CONFIG) --only drc --seed SEED --out $(DRC_OUT)/seed-SEED -j 3 > $(DRC_OUT)/seed-SEED.log 2>&1; \
+	     tail -1 $(DRC_OUT)/seed-SEED.log'
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
+
+.PHONY: drc-seeds
+
+# ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 

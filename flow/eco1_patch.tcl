@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
     }
 }
 global_placement -incremental -density $eco_density
+
+# Locked tie cells would keep their places but lose their loads to new ties,
+# which the released netlist does not have, so repair leaves them alone.
+set held_ties {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_ties $inst
+    }
+}
 detailed_placement
 
 # Repair on placement estimates before routing
@@ -53,6 +63,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+foreach inst $held_ties {
+    $inst setDoNotTouch 0
+}
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }

@@ -38,7 +38,21 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] released cells locked"
 
+# Locked tie cells would keep their places but lose their loads to new ties,
+# which the released netlist does not have, so repair leaves them alone.
+set held_ties {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_ties $inst
+    }
+}
+
 run_hook routed_repair
+
+foreach inst $held_ties {
+    $inst setDoNotTouch 0
+}
 
 foreach name $locked {
     set inst [$block findInst $name]

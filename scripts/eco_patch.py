@@ -583,7 +583,10 @@ def make_plan(args, library, new, layout, new_numbers, new_values, layout_number
                 plan["nets"].append(output)
                 made[new.resolve(net)] = output
                 connections[pin] = output
-        register_cells.append({"name": f"{args.prefix}{register_key(name)}", "master": master, "pins": connections,
+        # The database keeps brackets in names escaped, as the layout's own
+        # registers have them
+        escaped = register_key(name).replace("[", "\\[").replace("]", "\\]")
+        register_cells.append({"name": f"{args.prefix}{escaped}", "master": master, "pins": connections,
                                "source": name, "clock": new.resolve(pins["CLK"])})
     for entry in register_cells:
         cell, pins = new.instances[entry["source"]]
@@ -865,7 +868,7 @@ def main():
                 break
             source = layout.resolve(layout.instances[driver][1].get("A", ""))
             steps += 1
-    fresh = {}
+    fresh, scan_input = {}, {}
     for entry in register_cells:
         here = location[entry["name"]]
         same = [n for n, clock in layout_clock_number.items() if clock == entry["clock"] and n in places]
@@ -889,13 +892,16 @@ def main():
             entry["pins"]["SI"] = fresh[second]["pins"]["SI"]
             fresh[second]["pins"]["SI"] = entry["pins"]["QN"]
         else:
-            entry["pins"]["SI"] = layout.resolve(layout.instances[second][1]["SI"])
-            plan["disconnect"].append((second, "SI"))
-            plan["connect"].append((second, "SI", entry["pins"]["QN"]))
+            entry["pins"]["SI"] = scan_input.get(second, layout.resolve(layout.instances[second][1]["SI"]))
+            scan_input[second] = entry["pins"]["QN"]
         fresh[entry["name"]] = entry
         chain_next[first] = entry["name"]
         chain_next[entry["name"]] = second
         places[entry["name"]] = here
+
+    for second, net in sorted(scan_input.items()):
+        plan["disconnect"].append((second, "SI"))
+        plan["connect"].append((second, "SI", net))
 
     # Tcl for the layout session
     with open(args.tcl, "w") as out:
