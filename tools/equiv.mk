@@ -9,6 +9,12 @@ SYNTH_DIR     ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
 RTL_FILES     ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
 
+# The reference RTL and the synthesis hints have names of their own, so that
+# a check of another design (the ECO's) never reaches the release's layout
+# rules, which build from RTL_FILES.
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
+
 # eqcheck refuses a path through a symbolic link, and build/ is one.
 EQUIV_ROOT    := $(shell readlink -f build)/equiv
 EQUIV_TOP     := rtb
@@ -41,14 +47,14 @@ define equiv_check
 	@mkdir -p $(EQUIV_ROOT)/$(1)/in
 	@gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeregfile_128x64 \
 	    $(addprefix --remove-port ,$(4)) --findings $(EQUIV_ROOT)/$(1)/in/findings.txt \
-	    -o $(EQUIV_ROOT)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
+	    -o $(EQUIV_ROOT)/$(1)/in/ref.v $(EQUIV_RTL) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
 	    || (tail -20 $(EQUIV_ROOT)/$(1)/ref.log; exit 1)
 	cp $(2) $(EQUIV_ROOT)/$(1)/in/net.v
 	@sed -e 's|@TOP@|$(EQUIV_TOP)|' \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
 	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))|' \
 	    -e 's|@CONSTANTS@|$(3)|' \
-	    -e "s|@HINTS@|$$(readlink -f $(SYNTH_DIR)/stages)|" \
+	    -e "s|@HINTS@|$$(readlink -f $(EQUIV_HINTS))|" \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	    -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
 	    tools/equiv/job.yaml.in > $(EQUIV_ROOT)/$(1)/job.yaml
@@ -63,7 +69,7 @@ endef
 # Synthesized netlist
 # ----------------------------------------------------------------------------
 
-equiv-synth: $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv/job.yaml.in
+equiv-synth: $(SYNTH_NETLIST) $(EQUIV_RTL) tools/equiv/job.yaml.in
 	$(call equiv_check,synth,$(SYNTH_NETLIST),,,0)
 
 # ----------------------------------------------------------------------------
@@ -77,7 +83,7 @@ $(PLACED_NETLIST): $(EQUIV_PLACED) tools/equiv/placed_netlist.tcl
 	    tools/equiv/placed_netlist.tcl > $(PLACED_NETLIST:.v=.log) 2>&1 \
 	    || (tail -20 $(PLACED_NETLIST:.v=.log); rm -f $@; exit 1)
 
-equiv-place: $(PLACED_NETLIST) $(RTL_FILES) tools/equiv/job.yaml.in
+equiv-place: $(PLACED_NETLIST) $(EQUIV_RTL) tools/equiv/job.yaml.in
 	$(call equiv_check,place,$(PLACED_NETLIST),scan_en: 0,scan_out,0)
 
 # ----------------------------------------------------------------------------
@@ -92,7 +98,7 @@ $(EQUIV_ROOT)/bad.v: $(SYNTH_NETLIST)
 	sed '0,/INVx1_ASAP7_75t_L /s//BUFx2_ASAP7_75t_L /' $< > $@
 	@! cmp -s $< $@ || (echo "equiv-bad: no inverter to change"; rm -f $@; exit 1)
 
-equiv-bad: $(EQUIV_ROOT)/bad.v $(RTL_FILES) tools/equiv/job.yaml.in
+equiv-bad: $(EQUIV_ROOT)/bad.v $(EQUIV_RTL) tools/equiv/job.yaml.in
 	$(call equiv_check,bad,$(EQUIV_ROOT)/bad.v,,,1)
 
 .PHONY: equiv-synth equiv-place equiv-bad

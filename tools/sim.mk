@@ -8,6 +8,11 @@ BUILD_DIR     ?= build/rtb
 SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
 RTL_FILES     ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
 
+# The simulated RTL and netlist have names of their own, so that a check of
+# another design (the ECO's) never reaches the release's synthesis rule.
+SIM_RTL       ?= $(RTL_FILES)
+SIM_NETLIST   ?= $(SYNTH_NETLIST)
+
 FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -48,11 +53,11 @@ endef
 # The kit ships RVT models only. The RTL's SLVT cells get renamed copies,
 # and a netlist is renamed to RVT in a run-time copy instead, because the
 # function does not depend on the threshold.
-$(SIM_ROOT)/kit_cells.v: $(RTL_FILES) scripts/kit_cells.py
+$(SIM_ROOT)/kit_cells.v: $(SIM_RTL) scripts/kit_cells.py
 	@mkdir -p $(SIM_ROOT)
-	python3 scripts/kit_cells.py $@ $(RTL_FILES)
+	python3 scripts/kit_cells.py $@ $(SIM_RTL)
 
-$(SIM_ROOT)/synth_rvt.v: $(SYNTH_NETLIST)
+$(SIM_ROOT)/synth_rvt.v: $(SIM_NETLIST)
 	@mkdir -p $(SIM_ROOT)
 	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $@
 
@@ -63,8 +68,8 @@ NETLIST_MODELS := $(addprefix -v ,$(SIM_CELLS)) $(SIM_MACRO)
 # ----------------------------------------------------------------------------
 
 xcheck-rtl: $(SIM_ROOT)/kit_cells.v tests/reset_xcheck_tb.sv
-	$(call sim_run,xcheck-rtl-a,$(RTL_FILES) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=0,0)
-	$(call sim_run,xcheck-rtl-b,$(RTL_FILES) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=1,0)
+	$(call sim_run,xcheck-rtl-a,$(SIM_RTL) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=0,0)
+	$(call sim_run,xcheck-rtl-b,$(SIM_RTL) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=1,0)
 
 xcheck-synth: $(SIM_ROOT)/synth_rvt.v tests/reset_xcheck_tb.sv
 	$(call sim_run,xcheck-synth-a,$(NETLIST_MODELS) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,-nospecify +rate_sel=0,0)
@@ -83,7 +88,7 @@ $(SIM_ROOT)/xcheck-bad/rtb_resend_arbiter.sv: rtl/rtb_resend_arbiter.sv
 	@! cmp -s $< $@ || (echo "xcheck-bad: no reset line removed"; rm -f $@; exit 1)
 
 xcheck-bad: $(SIM_ROOT)/kit_cells.v $(SIM_ROOT)/xcheck-bad/rtb_resend_arbiter.sv tests/reset_xcheck_tb.sv
-	$(call sim_run,xcheck-bad,$(subst rtl/rtb_resend_arbiter.sv,$(SIM_ROOT)/xcheck-bad/rtb_resend_arbiter.sv,$(RTL_FILES)) \
+	$(call sim_run,xcheck-bad,$(subst rtl/rtb_resend_arbiter.sv,$(SIM_ROOT)/xcheck-bad/rtb_resend_arbiter.sv,$(SIM_RTL)) \
 	    $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=0,1)
 	@grep -q "unknown" $(SIM_ROOT)/xcheck-bad/sim.log || (echo "xcheck-bad: failed, but not on an unknown output"; exit 1)
 
