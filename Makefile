@@ -181,9 +181,9 @@ eco-own-checks: eco-handoff
 	CLOCK_DEF=$(ECO_DIR)/6_final.def CLOCK_SPEF=$(ECO_DIR)/6_final_slow.spef openroad -no_init -exit scripts/measure_clocks.tcl
 	GATING_DEF=$(ECO_DIR)/6_final.def GATING_SPEF=$(ECO_DIR)/6_final_slow.spef openroad -no_init -exit scripts/check_gating.tcl
 	python3 tests/check_layout_targets.py --def $(ECO_DIR)/6_final.def --settings flow/settings.tcl
-	$(MAKE) xcheck-rtl xcheck-synth RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_DIR)/1_synth.v SIM_ROOT=$(ECO_OWN)
+	$(MAKE) xcheck-rtl xcheck-synth SIM_RTL="$(ECO_RTL)" SIM_NETLIST=$(ECO_DIR)/1_synth.v SIM_ROOT=$(ECO_OWN)
 	$(MAKE) scan-shift SCAN_ODB=$(ECO_DIR)/6_final.odb SIM_ROOT=$(ECO_OWN)
-	$(MAKE) equiv-place EQUIV_PLACED=$(ECO_DIR)/6_final.odb RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth \
+	$(MAKE) equiv-place EQUIV_PLACED=$(ECO_DIR)/6_final.odb EQUIV_RTL="$(ECO_RTL)" EQUIV_HINTS=$(ECO_DIR)/synth/stages \
 	    EQUIV_ROOT=$$(readlink -f build)/equiv-eco1
 
 # The ECO's own checks on inputs that they must refuse: a vector file with
