@@ -24,21 +24,30 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 remove_fillers
+set released {}
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] 1
+}
 global_route -start_incremental
 source $patch
 
-# Only the new cells move: every other cell is locked while they are placed,
-# repaired and legalized, and placed again afterwards.
+# Only the new cells move: every released cell is locked while they are
+# placed, repaired and legalized, and placed again afterwards.
 set locked {}
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[string match $prefix* [$inst getName]]} continue
+    if {![dict exists $released [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked [$inst getName]
     }
 }
+
+# The released cells that the patch kept, for the repair stages
+set channel [open $build_dir/5_5_eco1_released.txt w]
+puts $channel [join [lsort $locked] "\n"]
+close $channel
 global_placement -incremental -density $eco_density
 
 # Locked tie cells would keep their places but lose their loads to new ties,

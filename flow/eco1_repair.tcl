@@ -27,13 +27,19 @@ report_checks -path_delay min -group_path_count 3 -format end
 # ----------------------------------------------------------------------------
 
 # The released cells keep their places: only the patch's cells and the
-# buffers that repair adds may move.
+# buffers that repair adds may move. The patch stage lists them.
+set channel [open $build_dir/5_5_eco1_released.txt]
+set released [split [string trim [read $channel]] "\n"]
+close $channel
 set locked {}
-foreach inst [$block getInsts] {
-    if {[string match $prefix* [$inst getName]]} continue
+foreach name $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: released cell $name is gone"
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
+        lappend locked $name
     }
 }
 puts "eco: [llength $locked] released cells locked"

@@ -33,7 +33,7 @@ UNITS = [
 ]
 OTHER_NAME   = "other cells"
 OTHER_COLOUR = 0xC8C8C8
-MARK_NAME    = "ECO 1 cells"
+MARK_NAME    = "ECO 1 gates"
 MARK_COLOUR  = 0xE0001B
 
 # The fab_, ack_ and eg_ pins take the colour of the unit that they serve.

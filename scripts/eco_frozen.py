@@ -5,8 +5,8 @@
 # ============================================================================
 """Writes the [frozen] table of the ECO 1 sign-off configuration: the
 released layout as the start, what stays unchanged, and under except the
-patch's own cells (new cells and flops by their prefix, removed gates by
-name). With --check it compares the committed table with the one that the
+patch's own cells (new gates by their prefix, new flops and removed gates
+by name). With --check it compares the committed table with the one that the
 patch summary gives, and fails on any difference."""
 
 import argparse
@@ -31,11 +31,15 @@ def table(summary, start, prefix):
         "[frozen]",
         f'start  = "{start}"',
         "keep   = [" + ", ".join(f'"{item}"' for item in KEEP) + "]",
-        'reason = "the patch adds its cells and flops under its own prefix and removes the gates that it leaves without loads"',
+        'reason = "the patch adds its gates under its own prefix and its flops under their synthesized names, and removes the gates that it leaves without loads"',
         "except = [",
-        f"    # {summary['cells_added']} cells of the patch, {len(summary['added_registers'])} of them flops on",
-        "    # existing clock leaves: the clock tree gains these sinks",
+        f"    # {summary['cells_added'] - len(summary['added_registers'])} gates of the patch, by their prefix",
         f'    "{prefix}*",',
+        f"    # {len(summary['added_registers'])} new flops under their synthesized names, on existing",
+        "    # clock leaves: the clock tree gains these sinks",
+    ]
+    lines += [f'    "{name.replace(chr(92), "")}",' for name in sorted(summary["added_registers"])]
+    lines += [
         f"    # {len(removed)} gates of the replaced cones (read select, ring decode),",
         "    # with the repair and hold buffers that drove only them",
     ]

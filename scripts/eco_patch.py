@@ -583,10 +583,11 @@ def make_plan(args, library, new, layout, new_numbers, new_values, layout_number
                 plan["nets"].append(output)
                 made[new.resolve(net)] = output
                 connections[pin] = output
-        # The database keeps brackets in names escaped, as the layout's own
-        # registers have them
-        escaped = register_key(name).replace("[", "\\[").replace("]", "\\]")
-        register_cells.append({"name": f"{args.prefix}{escaped}", "master": master, "pins": connections,
+        # A new register keeps the name that synthesis gave it, so that the
+        # equivalence checks pair it with the resynthesized netlist. The
+        # database keeps brackets in names escaped, as in the layout's own.
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        register_cells.append({"name": escaped, "master": master, "pins": connections,
                                "source": name, "clock": new.resolve(pins["CLK"])})
     for entry in register_cells:
         cell, pins = new.instances[entry["source"]]
