@@ -228,15 +228,20 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds
+.PHONY: drc-seeds release-1.0-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 
+# The rebuilt release 1.0 layout must be the released one.
+release-1.0-check: $(BUILD_DIR)/6_final.def
+	sha256sum -c eco/release_1.0.sha256
+
 signoff:
 	rm -rf build/*
 	$(MAKE) own-checks
+	$(MAKE) release-1.0-check
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) eco-frozen-check eco-own-checks
 	signoff run $(ECO_CONFIG) -j $(THREADS)

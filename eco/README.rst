@@ -1,0 +1,26 @@
+..  ==========================================================================
+..  README.rst
+..  ECO files of Thornaby-RTB
+..  ==========================================================================
+
+=========
+ECO files
+=========
+
+Changes after release 1.0 are made as ECOs on the released layout, with the
+released sources left as they are.
+
+=========================  =================================================================
+File                       Content
+=========================  =================================================================
+``eco1.patch``             ECO 1: the changes to the released RTL, reference model, vector
+                           files, bench and design description, for ``patch -p1`` in a copy
+                           of the released files (``make eco-src``)
+``release_1.0.sha256``     the checksum of the release 1.0 layout (``build/rtb/6_final.def``),
+                           written by ``sha256sum`` from the rebuild of run 019, whose
+                           generated documents equal those of run 017; ``make
+                           release-1.0-check`` compares each rebuild with it
+=========================  =================================================================
+
+The ECO's stages, its sign-off configuration and its records are described
+in the specification, section 17, and in the run records 018 and 019.
