@@ -5,8 +5,9 @@
 # ============================================================================
 """Writes the [frozen] table of the ECO 1 sign-off configuration: the
 released layout as the start, what stays unchanged, and under except the
-patch's own cells (new gates by their prefix, new flops and removed gates
-by name). With --check it compares the committed table with the one that the
+patch's own cells: the new flops, which the clock tree gains, and the
+removed gates, which placement misses, by name. The new gates change no
+released cell and need no entry. With --check it compares the committed table with the one that the
 patch summary gives, and fails on any difference."""
 
 import argparse
@@ -16,7 +17,7 @@ import sys
 KEEP = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
 
 
-def table(summary, start, prefix):
+def table(summary, start):
     removed = sorted(summary["removed"])
     lines = [
         "# ============================================================================",
@@ -31,10 +32,8 @@ def table(summary, start, prefix):
         "[frozen]",
         f'start  = "{start}"',
         "keep   = [" + ", ".join(f'"{item}"' for item in KEEP) + "]",
-        'reason = "the patch adds its gates under its own prefix and its flops under their synthesized names, and removes the gates that it leaves without loads"',
+        'reason = "the patch adds its flops, under their synthesized names, to existing clock leaves, and removes the gates that it leaves without loads"',
         "except = [",
-        f"    # {summary['cells_added'] - len(summary['added_registers'])} gates of the patch, by their prefix",
-        f'    "{prefix}*",',
         f"    # {len(summary['added_registers'])} new flops under their synthesized names, on existing",
         "    # clock leaves: the clock tree gains these sinks",
     ]
@@ -52,12 +51,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--start", required=True, help="released layout, as the configuration names it")
-    parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
-    text = table(json.load(open(args.summary)), args.start, args.prefix)
+    text = table(json.load(open(args.summary)), args.start)
     if args.check:
         try:
             committed = open(args.out).read()
