@@ -162,7 +162,9 @@ through a handshake, so an access takes at least two trips round the ring:
    address and, for a write, the data.
 2. The frame returns with busy (bit 25) set. Send the same frame again.
 3. Repeat until it returns with done (bit 26) set. Read data is in bits
-   15:0. Error (bit 24) means that no register lies at the address.
+   15:0. Error (bit 24) means that no register lies at the address. From
+   release 1.1 on, 0x0F (``CRC_ERROR_COUNT``) and 0x20 (``CRC_ERROR_RX``)
+   hold registers.
 
 As an example, a write of 0x00FE to ``RX_ENABLE`` (0x01) on node 3 is the
 frame 0x380100FE. It returns as 0x3A0100FE while under way and as
@@ -227,7 +229,10 @@ each chain follows placement and is read from the delivered netlist. The
 kit's scan flop has only an inverted output, so every flop passes its state
 inverted to the next. A bit shifted through a chain of odd length leaves
 inverted, and the test program must use each chain's length and order. The
-clock mux, the synchronizers and the macros are not on a chain.
+clock mux, the synchronizers and the macros are not on a chain. In release
+1.1 the 32 flops of ECO 1 lie on chains 0, 5 and 6, whose lengths are 1,081,
+1,092 and 1,084; the other chains keep their release 1.0 lengths (1,074 or
+1,075, and 77 for chain 8).
 ``scan_en`` must be 0 outside scan shift.
 
 8. Hand-off views
@@ -236,33 +241,36 @@ clock mux, the synchronizers and the macros are not on a chain.
 8.1 Views
 ---------
 
-The views of release 1.0 are listed below. ``make handoff`` builds them
-from the final layout, and writes the GDS and SPEF files to the build folder
-and the others to its ``views`` folder.
+The views of release 1.1, which is release 1.0 with ECO 1, are listed
+below. ``make handoff`` builds them from the ECO layout, and writes the GDS
+and SPEF files to ``build/eco1`` and the others to its ``views`` folder.
+``make handoff-1.0`` builds the views of release 1.0 alone in
+``build/rtb``. Ports, pin shapes, outline and abstract are the same in
+both releases.
 
 =================================  ==============  ======  ========================================  =======
 File                               Mode            Corner  Use at the die level                      Made by
 =================================  ==============  ======  ========================================  =======
-``6_final.gds``                    all             all     merged into the die layout, DRC and LVS   run 017
+``6_final.gds``                    all             all     merged into the die layout, DRC and LVS   run 019
                                                            of the die
-``views/rtb.lef``                  all             all     abstract for floorplan and routing        run 017
-``views/rtb.v``                    all             all     die-level simulation, equivalence and     run 017
+``views/rtb.lef``                  all             all     abstract for floorplan and routing        run 019
+``views/rtb.v``                    all             all     die-level simulation, equivalence and     run 019
                                                            scan pattern generation, with the chain
                                                            order
-``6_final_slow.spef``              all             SS      parasitics for flat die timing and to     run 017
+``6_final_slow.spef``              all             SS      parasitics for flat die timing and to     run 019
                                                            check the Liberty models
-``6_final_fast.spef``              all             FF      as the SS file, with the same parasitics  run 017
-``views/rtb_func_a_slow.lib``      ``func_a``      SS      timing at the ports, setup                run 017
-``views/rtb_func_a_fast.lib``      ``func_a``      FF      timing at the ports, hold                 run 017
-``views/rtb_func_b_slow.lib``      ``func_b``      SS      timing at the ports, setup                run 017
-``views/rtb_func_b_fast.lib``      ``func_b``      FF      timing at the ports, hold                 run 017
-``views/rtb_scan_shift_slow.lib``  ``scan_shift``  SS      timing at the ports, setup                run 017
-``views/rtb_scan_shift_fast.lib``  ``scan_shift``  FF      timing at the ports, hold                 run 017
-``views/rtb_func_a.sdc``           ``func_a``      both    the block's clocks, generated clocks on   run 017
+``6_final_fast.spef``              all             FF      as the SS file, with the same parasitics  run 019
+``views/rtb_func_a_slow.lib``      ``func_a``      SS      timing at the ports, setup                run 019
+``views/rtb_func_a_fast.lib``      ``func_a``      FF      timing at the ports, hold                 run 019
+``views/rtb_func_b_slow.lib``      ``func_b``      SS      timing at the ports, setup                run 019
+``views/rtb_func_b_fast.lib``      ``func_b``      FF      timing at the ports, hold                 run 019
+``views/rtb_scan_shift_slow.lib``  ``scan_shift``  SS      timing at the ports, setup                run 019
+``views/rtb_scan_shift_fast.lib``  ``scan_shift``  FF      timing at the ports, hold                 run 019
+``views/rtb_func_a.sdc``           ``func_a``      both    the block's clocks, generated clocks on   run 019
                                                            the forwarded ports, port budgets and
                                                            exceptions, for the block's netlist
-``views/rtb_func_b.sdc``           ``func_b``      both    as for ``func_a``                         run 017
-``views/rtb_scan_shift.sdc``       ``scan_shift``  both    as for ``func_a``                         run 017
+``views/rtb_func_b.sdc``           ``func_b``      both    as for ``func_a``                         run 019
+``views/rtb_scan_shift.sdc``       ``scan_shift``  both    as for ``func_a``                         run 019
 =================================  ==============  ======  ========================================  =======
 
 The kit has one set of extraction rules, so the two SPEF files hold the
@@ -303,7 +311,7 @@ own cells drive the ports, and every output keeps its load of 4 fF.
 ---------------
 
 The tables below are generated from the Liberty models, the SDC and the
-abstract of run 017 by ``make handoff-tables``. Each row gives the worst pin
+abstract of run 019 by ``make handoff``. Each row gives the worst pin
 of an interface group at 20 ps transition on every data and clock pin and
 4 fF beyond the capacitance of each output pin, in ps. For inputs, Late is
 the setup time and Early the hold time at the pin. For outputs, Late is the

@@ -671,7 +671,10 @@ the placed design; pin edges, macro orientation, keep-outs, chains and
 routing layers against this plan, on the placed and on the final layout;
 and the SLVT share. Each fails on a miss, and each has been seen to refuse
 an input made bad on purpose (``make own-checks-bad``). The clock checks
-read the routed extraction of the final layout.
+read the routed extraction of the final layout. The same checks run on the
+ECO 1 layout (``make eco-own-checks``). Two more belong to ECO 1: the
+patched model must give every patched vector file, and the frozen table of
+the ECO sign-off must list exactly the gates that the patch removes.
 
 14. Model-checking results
 ==========================
@@ -743,3 +746,129 @@ ack-to-credit count in the bench         the bench dated each credit one cycle e
 abstract open on M8 and M9               the top could not take its grid across the block        run 017
 router's own commands in hooks           the layout scripts keep to OpenROAD's commands          run 016
 =======================================  ======================================================  ==========
+
+17. ECO 1: CRC error registers
+==============================
+
+Release 1.1 is release 1.0 with ECO 1, made on the routed 1.0 database with
+the released RTL, bench, flow and database unchanged. The released files are
+copied to ``build/eco1/src`` and patched there from ``eco/eco1.patch``.
+
+17.1 Change
+-----------
+
+The interface specification gains ``CRC_ERROR_COUNT`` (0x0F) and
+``CRC_ERROR_RX`` (0x20), sections 6.3 and 9. The RTL changes in four units.
+
+==================  ==================================================================
+Unit                Change
+==================  ==================================================================
+ack decoder         a registered ``crc_error`` beside ``discard``, set by a valid word
+                    with a bad CRC from an enabled receiver
+port registers      the count of the eight ``crc_error`` bits of a cycle, a 16-bit
+                    saturating counter on that step, the write-1-to-clear receiver
+                    bits, and both registers in the read select
+ring node           addresses 0x0F and 0x20 start a handshake instead of returning
+                    error
+control and top     the eight ``crc_error`` bits from the decoders to the port
+                    registers
+==================  ==================================================================
+
+17.2 Patch on the released layout
+---------------------------------
+
+Synthesis of the patched RTL gives 42,085 cells and 8,741 registers, against
+41,405 and 8,709 for release 1.0. The patch takes from it only what changed.
+Every net of both netlists gets a value on 32,768 random patterns of the
+register outputs and input ports. Where the patterns cannot tell a register
+input of the two netlists apart but the logic differs in form, a
+combinational equivalence check decides. The same check confirms every layout
+net that the patch reuses for a net of the new netlist. The patch then
+changes the inputs of 62 registers (16 read-data registers of the port
+registers and 46 ring node registers, whose start condition and reply
+changed), adds 32 flops (8 ``crc_error``, 16 counter bits, 8 receiver bits)
+and copies their cones down to nets that the layout already has.
+
+==================================  =========
+Patch figure                        Value
+==================================  =========
+cells added (32 of them flops)      592
+gates removed, without loads        335
+register inputs changed             62
+nets that the patch connects        1,742
+==================================  =========
+
+New cells are placed beside the larger group of their neighbours, not between
+two far groups, and then by incremental placement among the locked released
+cells. A first plan that left cells on both sides of a macro column did not
+route. Every released cell stays locked while the patch is placed, repaired
+before routing, and repaired on extraction in ``func_a`` and then in
+``scan_shift``, as in the 1.0 ECO stage. Routing is incremental: only the
+nets that the patch or the repairs touch lose their wires.
+
+17.3 Bounds of the ECO figures
+------------------------------
+
+The sign-off of the ECO compares its layout with the final 1.0 database.
+Ports, pin order, pin shapes, outline, the placement of every released cell
+and the clock tree stay as they are, with the patch's own cells and flops
+excepted by name. The bounds below were set from the synthesized patch before
+the ECO layout was signed off.
+
+==================  =========  ===============================================================
+Figure              Bound      Derivation
+==================  =========  ===============================================================
+cells added         1,184      twice the patch's 592 cells, for repeaters on the ``crc_error``
+                               nets, which cross the die from the decoders to the port
+                               registers, and hold buffers on the new flops' links
+cells removed       335        the patch's removals; a locked released cell is never removed
+cells moved         0          every released cell is locked
+cells resized       0          every released cell is locked
+nets rerouted       6,968      four times the 1,742 nets that the patch connects, since the
+                               router rips up neighbours of each
+==================  =========  ===============================================================
+
+17.4 Scan
+---------
+
+The 32 new flops are scan flops on existing clock leaves of ``port_clk``.
+Each takes the scan enable net of the nearest flop of its clock and is linked
+into the chain link that it lengthens least, so chains 0 to 7 grow by the
+flops that fall to them and chain 8 is unchanged. Leaving them off the chains
+would have left the counter, the receiver bits and the ``crc_error`` stage
+neither controllable nor observable in test.
+
+17.5 Verification
+-----------------
+
+The patched bench keeps the twelve runs of section 13.1 and checks both new
+registers wherever a bad CRC occurs. Its reference for the two registers is
+a range, widened while an enable change, a port reset or a clearing write is
+under way and narrowed again by the next clear. The runs add the checks
+below.
+
+==========  ======================================================================
+Run         Checks added by ECO 1
+==========  ======================================================================
+ring        both addresses answer done with their reset values, 0x21 upward
+            answers error; write 1 to clear, a write of 0 and bits 15:8 ignored;
+            a counter write of any value clears it; a clearing write in the port
+            cycle of one, three and eight bad words, before, on and after that
+            cycle, for both registers
+errors      every scripted word against the reference model, bad CRCs with every
+            frame type; disabled receiver 7 alone and within bursts; bursts of
+            one to eight bad words in one cycle and in consecutive cycles;
+            saturation at 0xFFFF, a clear, and a flood across the limit
+resets      reads of both registers started during a port reset, answered in
+            the first cycle after it, with bad words during the reset
+enable      a disabled receiver in traffic, then enabled in mid-traffic
+traffic     random bad words in alternate phases, counted exactly at the drain
+resend,     their corrupted words checked in both registers at each drain
+rnr
+==========  ======================================================================
+
+The bench places a clearing write on a known port cycle from a calibration:
+a flood of one bad word a cycle across a timed clear gives the word that
+meets the clear, at the same offset as for ``DISCARD_COUNT(r)``. These checks
+rest on the fixed ratio of ``port_clk`` to ``ring_clk`` in the bench, with
+``rate_sel`` at 0.
