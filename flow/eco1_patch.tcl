@@ -48,7 +48,6 @@ foreach inst [$block getInsts] {
 set channel [open $build_dir/5_5_eco1_released.txt w]
 puts $channel [join [lsort $locked] "\n"]
 close $channel
-global_placement -incremental -density $eco_density
 
 # Locked tie cells would keep their places but lose their loads to new ties,
 # which the released netlist does not have, so repair leaves them alone.
@@ -59,7 +58,52 @@ foreach inst [$block getInsts] {
         lappend held_ties $inst
     }
 }
+
+global_placement -incremental -density $eco_density
 detailed_placement
+
+# Clock leaves of the new flops. Each takes the leaf of the nearest released
+# flop of its clock whose leaf has fewer than eco_leaf_limit new flops, so
+# that no leaf's slew grows by much; the patch's own choice, by estimated
+# places, had put up to 16 on one leaf.
+set sinks {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y [[$clock_pin getNet] getName]]
+}
+set new_flops 0
+set leaf_count {}
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set clock [[$clock_pin getNet] getName]
+    if {![regexp {_([a-z]+_clk)$} $clock -> domain]} {
+        error "eco: [$inst getName] is on $clock, which is no clock leaf"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sink $sinks {
+        lassign $sink sx sy net
+        if {![string match clknet_leaf_*_$domain $net]} continue
+        if {[dict exists $leaf_count $net] && [dict get $leaf_count $net] >= $eco_leaf_limit} continue
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    if {$best eq ""} { error "eco: no clock leaf of $domain left for [$inst getName]" }
+    set net [lindex $best 1]
+    dict incr leaf_count $net
+    if {$net ne $clock} {
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $net]
+        lappend eco_touched $clock $net
+    }
+    incr new_flops
+}
+puts "eco: $new_flops new flops on [dict size $leaf_count] clock leaves"
 
 # Repair on placement estimates before routing
 estimate_parasitics -placement
