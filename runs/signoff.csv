@@ -13,3 +13,17 @@ rtb,setup_slack_ns,0.083044
 rtb,synth_cells,41395
 rtb,timed_endpoints,65171
 rtb,wire_length_um,397203
+rtb-eco1,bench_egress_flits_per_cycle,1
+rtb-eco1,cell_area_um2,6743.86
+rtb-eco1,core_area_um2,17041.6
+rtb-eco1,die_area_um2,17618.1
+rtb-eco1,excepted_endpoints,1628
+rtb-eco1,exceptions,25
+rtb-eco1,hold_slack_ns,0.005937
+rtb-eco1,max_delays_ns,12.191
+rtb-eco1,period_ns,0.941
+rtb-eco1,power_mw,106.036
+rtb-eco1,setup_slack_ns,0.034501
+rtb-eco1,synth_cells,42075
+rtb-eco1,timed_endpoints,65395
+rtb-eco1,wire_length_um,403270
