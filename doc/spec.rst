@@ -725,7 +725,8 @@ now join the limits as a goal.
 ================================
 
 No file under ``rtl/`` has changed since the freeze. The changes below are
-to the flow, the constraints, the bench and the hand-off views. Each names the
+to the flow, the constraints, the bench and the hand-off views, and ECO 1,
+whose RTL change is kept as a patch (section 17). Each names the
 run record that gives its reason and figures, or the bench where the bench
 carries it.
 
@@ -745,6 +746,8 @@ ring chain scan pins on the ring clock   the chain's input met the port-to-ring 
 ack-to-credit count in the bench         the bench dated each credit one cycle early             bench
 abstract open on M8 and M9               the top could not take its grid across the block        run 017
 router's own commands in hooks           the layout scripts keep to OpenROAD's commands          run 016
+ECO 1, CRC error registers (release      link monitoring needs CRC errors apart from discards;   runs 018,
+1.1), section 17                         made as a patch on the released layout                  019
 =======================================  ======================================================  ==========
 
 17. ECO 1: CRC error registers

@@ -16,3 +16,5 @@ run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_sca
 015_hold_causes,uncommitted,final (not signed off),6.7,0.0,202.5,0.0,781.6,7.9,0,not run,10142,59.5,
 016_closure_layout,ec4a763,signoff --record: SIGNOFF PASS,83.0,0.0,310.9,0.0,753.9,6.1,0,0,9644,56.6,54601
 017_release,b9539e1,make signoff from clean: SIGNOFF PASS,83.0,0.0,310.9,0.0,753.9,6.1,0,0,9644,56.6,54601
+018_eco1_patch,uncommitted,ECO patch trials (not signed off),31.5,0.0,,,,7.8,,0,,,
+019_release_1_1,19f94e1,make signoff from clean: SIGNOFF PASS rtb and rtb-eco1,34.5,0.0,333.5,0.0,753.6,5.9,0,0,9684,56.8,54923
