@@ -45,7 +45,7 @@ area for both, and the five ECO figures for 1.1 (run 019, record and
 excerpt in `runs/`). The rebuilt 1.0 layout has the checksum kept in
 `eco/release_1.0.sha256`, which the rebuild at the start of this work gave
 while reproducing run 017's generated documents byte for byte. Later
-commits add records, generated documents and tool logs only.
+commits add records, documents, generated documents and tool logs only.
 
 The table gives what ECO 1 changed, from the sign-off of both
 configurations in run 019.
@@ -84,8 +84,7 @@ the smallest hold margin of the hand-off tables (integration notes, section
 clock ratio of the bench (specification, section 17.5), and only the
 default draw of mutants was run on the new logic. One mutant of the ECO
 configuration's draw survives and has no better test yet: a bit of the
-acknowledge bitmap (`rtb_ack_bitmap.sv`, line 47, `row[971]`)
-of slot 121) stuck at 0; the bar of 26 of 30 passes with 29. The bench's
+acknowledge bitmap (`rtb_ack_bitmap.sv`, line 47, `row[971]`) stuck at 0; the bar of 26 of 30 passes with 29. The bench's
 `+seed` plusarg seeds only its main process, so runs with other seeds
 repeat the same ring traffic.
 
