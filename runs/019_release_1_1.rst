@@ -228,16 +228,18 @@ say.
 9. Not checked
 ==============
 
-CI ran the test command on commit 6bd572d, before the clock-leaf and frozen
-table changes, which it does not exercise (section 10). The bench's
-same-cycle checks of the new registers rest on the bench's fixed clock
-ratio, and only the default draw of mutants was run on the new logic. The
-figures that touch the SRAM macros rest on its typical-only view.
+The bench's same-cycle checks of the new registers rest on the bench's
+fixed clock ratio, and only the default draw of mutants was run on the new
+logic. One mutant of that draw survives (``rtb_ack_bitmap.sv``, line 47,
+``row[971]`` stuck at 0) and has no better test yet. The figures that touch
+the SRAM macros rest on its typical-only view. The 41 least-wired windows of
+the die were not checked by the DRC deck.
 
 10. CI
 ======
 
-``.ci/run`` passed in a clean clone of commit 6bd572d with an empty HOME and
-4 threads, in 12 min 9 s::
+``.ci/run`` passed in a clean clone of commit 23a6f23, the release commit
+with its records and documents, with an empty HOME and 4 threads, in 10 min
+51 s::
 
     ci: 7 passed, 0 failed
