@@ -51,7 +51,8 @@ set_dont_touch [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_*" u_clock_mux
 set_dont_touch [get_cells -quiet -filter "ref_name =~ ICG*" *]
 
 # Constraints
-read_sdc -read_dir /opt/signoff $sdc
+# A grade's constraints also source the released ones a folder above theirs.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Build
 synthesize -effort medium -stages $out/stages -removed $out/removed.tsv

@@ -13,6 +13,9 @@ SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
 LAYOUT_PNG    ?= doc/layout.png
 ROUTED_PNG    ?= runs/layout_routed.png
 PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
+SYNTH_SDC     ?= constraints/func_a.sdc
+PIN_TEMPLATE  ?=
+FLOW_VARIANT  ?=
 
 SDC_FILES     := $(wildcard constraints/*.sdc)
 FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
@@ -20,7 +23,7 @@ LAYPNR        := laypnr -threads $(THREADS) -exit
 
 HOOK_DIR      ?= tools/hooks
 
-export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS HOOK_DIR
+export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS HOOK_DIR FLOW_VARIANT
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -28,7 +31,7 @@ export PLATFORM_DIR BUILD_DIR SYNTH_DIR SYNTH_NETLIST THREADS HOOK_DIR
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_SDC=constraints/func_a.sdc RTL_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -50,7 +53,7 @@ $(BUILD_DIR)/$(1).def: $(BUILD_DIR)/$(1).odb
 $(2): $(BUILD_DIR)/$(1).odb
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST) $(PIN_TEMPLATE)))
 $(eval $(call layout_stage,2_2_scan_replace,scan_replace,$(BUILD_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_pdn,pdn,$(BUILD_DIR)/2_2_scan_replace.odb))
 $(eval $(call layout_stage,3_1_place,place,$(BUILD_DIR)/2_3_pdn.odb))
