@@ -40,7 +40,12 @@ mutants:
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+# A variant's own make call builds its layout alone, so it never sees the
+# rules of the released layouts that its settings name as files.
+ifeq ($(FLOW_VARIANT),)
 include tools/eco.mk
+include tools/fast.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed design
@@ -228,15 +233,18 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds release-1.0-check
+.PHONY: drc-seeds release-1.0-check release-1.1-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 
-# The rebuilt release 1.0 layout must be the released one.
+# The rebuilt layouts of releases 1.0 and 1.1 must be the released ones.
 release-1.0-check: $(BUILD_DIR)/6_final.def
 	sha256sum -c eco/release_1.0.sha256
+
+release-1.1-check: $(ECO_DIR)/6_final.def
+	sha256sum -c eco/release_1.1.sha256
 
 signoff:
 	rm -rf build/*

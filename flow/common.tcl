@@ -5,6 +5,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A variant of the layout, such as a speed grade, overrides some settings.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join $project_dir flow $::env(FLOW_VARIANT)_settings.tcl]
+}
+
 # Steps that need the router's own commands are kept apart, in hook files
 # that the make include names.
 proc run_hook {name} {
@@ -43,9 +48,9 @@ proc read_libraries {{corners slow}} {
 
 # A constraint that names nothing is an error, not a warning.
 proc read_constraints {mode} {
-    global project_dir
+    global project_dir constraint_dir
     with_output_to_variable messages {
-        read_sdc $project_dir/constraints/$mode.sdc
+        read_sdc $project_dir/$constraint_dir/$mode.sdc
     }
     puts -nonewline $messages
     if {[regexp -line {^.*not found.*$} $messages line]} {
@@ -96,8 +101,31 @@ proc load_stage {stage {mode ""} {corners slow}} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
+# Each stage reports its SLVT share and utilization. A variant with an area
+# budget stops at the first stage that exceeds it.
 proc save_stage {stage} {
-    global build_dir
+    global build_dir utilization_stop fill_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $fill_cells} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    set core [$block getCoreArea]
+    set utilization [expr {$area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+    puts [format "stage %s: %d cells, %d SLVT (%.2f%%), area %.1f um2, utilization %.2f%%" \
+        $stage $cells $slvt [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $utilization}]]
+    if {$utilization_stop ne "" && $utilization > $utilization_stop} {
+        error [format "stage %s: utilization %.2f%% is over the budget of %.0f%%" \
+            $stage [expr {100.0 * $utilization}] [expr {100.0 * $utilization_stop}]]
+    }
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
 }

@@ -107,28 +107,62 @@ check_macros
 # Pins
 # ----------------------------------------------------------------------------
 
-set sided {}
-foreach {side patterns} $pin_sides {
-    set ports {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend ports [get_name $port]
+# A variant that must drop into the place of a released layout takes each
+# signal pin's layer, shape and place from that layout's DEF.
+if {$pin_template ne ""} {
+    set template $project_dir/$pin_template
+    set tech [ord::get_db_tech]
+    set channel [open $template]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pins: $template has no PINS section"
+    }
+    set copied 0
+    foreach {-> name layer x0 y0 x1 y1 x y orient} [regexp -all -inline \
+            {\n    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} $section] {
+        if {$orient ne "N"} { error "pins: $name is placed $orient in $template" }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: $name of $template is no port of this design" }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        incr signal_ports
+        if {![llength [$bterm getBPins]]} { error "pins: port [$bterm getName] has no pin in $template" }
+    }
+    if {$copied != $signal_ports} {
+        error "pins: $copied pins copied from $template for $signal_ports ports"
+    }
+    puts "pins: $copied pins copied from $template"
+} else {
+    set sided {}
+    foreach {side patterns} $pin_sides {
+        set ports {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] {
+                lappend ports [get_name $port]
+            }
+        }
+        set region $side:*
+        if {$side eq "bottom"} {
+            lassign $south_pin_span first last
+            set region [format "bottom:%.2f-%.2f" [expr {$first * $die_width}] [expr {$last * $die_width}]]
+        }
+        set_io_pin_constraint -pin_names $ports -region $region
+        lappend sided {*}$ports
+    }
+    foreach port [get_ports *] {
+        if {[get_name $port] ni $sided} {
+            error "pins: port [get_name $port] belongs to no edge"
         }
     }
-    set region $side:*
-    if {$side eq "bottom"} {
-        lassign $south_pin_span first last
-        set region [format "bottom:%.2f-%.2f" [expr {$first * $die_width}] [expr {$last * $die_width}]]
-    }
-    set_io_pin_constraint -pin_names $ports -region $region
-    lappend sided {*}$ports
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
 }
-foreach port [get_ports *] {
-    if {[get_name $port] ni $sided} {
-        error "pins: port [get_name $port] belongs to no edge"
-    }
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
 
 # ----------------------------------------------------------------------------
 # Taps

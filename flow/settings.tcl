@@ -34,6 +34,7 @@ set kept_cells     {u_clock_mux.u_*.u_* *.u_icg}
 # Constraints
 # ----------------------------------------------------------------------------
 
+set constraint_dir constraints
 set layout_mode    func_a
 
 # ----------------------------------------------------------------------------
@@ -58,7 +59,8 @@ set macro_gap_y      2.16
 set macro_halo       1.08
 set pin_channel      6.0
 
-# Pins by interface prefix
+# Pins by interface prefix, unless they are copied from a released layout
+set pin_template     ""
 set pin_sides {
     left    {fab_* port_clk_west}
     right   {ack_* eg_* port_clk_east}
@@ -106,6 +108,8 @@ set mesh_offset      5.0
 # ----------------------------------------------------------------------------
 
 set place_density    0.65
+# Utilization over which a stage stops; empty for none
+set utilization_stop ""
 set port_buffer      BUFx2_ASAP7_75t_L
 set signal_layers    {M2 M7}
 set clock_layers     {M5 M7}

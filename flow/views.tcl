@@ -93,16 +93,18 @@ read_db $build_dir/6_final.odb
 # source the budget helper of the sign-off installation.
 set sdc_dir $work_dir/sdc_${mode}_$corner
 file mkdir $sdc_dir
-foreach source [glob $project_dir/constraints/*.sdc] {
+foreach source [glob $project_dir/constraints/*.sdc $project_dir/constraints/*/*.sdc] {
+    set copy $sdc_dir/[string range $source [string length $project_dir/constraints/] end]
+    file mkdir [file dirname $copy]
     set text [read [set channel [open $source]]]
     close $channel
-    set channel [open $sdc_dir/[file tail $source] w]
+    set channel [open $copy w]
     puts -nonewline $channel [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
     close $channel
 }
 
 set ::clock_tree_built 1
-read_sdc $sdc_dir/$mode.sdc
+read_sdc $sdc_dir/[string range $constraint_dir [string length constraints] end]/$mode.sdc
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 read_spef $build_dir/6_final_$corner.spef

@@ -50,7 +50,7 @@ proc load_layout {tag mode corner def_file spef_file} {
     read_liberty $lib_dir/fakeregfile_128x64.lib
 
     read_def $def_file
-    read_sdc $project_dir/constraints/$mode.sdc
+    read_sdc $project_dir/[setting CONSTRAINT_DIR constraints]/$mode.sdc
     set_propagated_clock [all_clocks]
 
     if {$spef_file ne ""} {

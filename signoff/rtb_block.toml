@@ -1,23 +1,7 @@
 # ============================================================================
 # rtb_block.toml
-# Modes, ports, macros, scan and crossings of level rtb
+# Ports, macros, scan and crossings of every rtb configuration
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func_a"
-sdc  = ["constraints/func_a.sdc"]
-
-[[mode]]
-name = "func_b"
-sdc  = ["constraints/func_b.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port drive and load, and budgets in scan shift
@@ -61,19 +45,6 @@ input_ns = [0, 4.0]
 name      = "ring_out_*"
 modes     = ["scan_shift"]
 output_ns = [0, 4.0]
-
-# The clock mux sequencer keeps running on the PLL clocks in scan shift.
-[[timing.clock]]
-name           = "pll_a_clk"
-modes          = ["scan_shift"]
-period_ns      = 0.941
-uncertainty_ns = [0.008, 0.028]
-
-[[timing.clock]]
-name           = "pll_b_clk"
-modes          = ["scan_shift"]
-period_ns      = 1.25
-uncertainty_ns = [0.008, 0.038]
 
 # ----------------------------------------------------------------------------
 # Macros

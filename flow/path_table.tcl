@@ -1,0 +1,38 @@
+# ============================================================================
+# path_table.tcl
+# Failing setup endpoints of one mode, for the path classes
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+set mode  $::env(REPORT_MODE)
+set stage $::env(REPORT_STAGE)
+set out   $::env(REPORT_OUT)
+
+# Parasitics as the stage has them: extracted where routed, else estimated
+set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
+load_stage $stage $mode [expr {$::clock_tree_built ? $timing_corners : "slow"}]
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+set spef_file $build_dir/${stage}_[lindex $timing_corners 0].spef
+if {[file exists $spef_file]} {
+    foreach corner $timing_corners {
+        read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    }
+} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
+
+# One line a failing endpoint: slack, startpoint, endpoint, levels of logic
+set channel [open $out w]
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set levels [expr {[llength [get_property $path points]] / 2}]
+    puts $channel [format "%.2f %s %s %d" $slack $start $end $levels]
+    incr count
+}
+close $channel
+puts [format "path table %s %s: %d failing endpoints, wns %.1f ps" $mode $stage $count [worst_slack -max]]

@@ -1,0 +1,65 @@
+# ============================================================================
+# rtb_fast.toml
+# Sign-off configuration of the 1.25 GHz grade, release 1.2
+# ============================================================================
+
+include = ["signoff/rtb.limits.toml", "signoff/rtb_block.toml"]
+name    = "rtb-fast"
+design  = "build/fast/src/design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func_a"
+sdc  = ["constraints/fast/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc  = ["constraints/fast/func_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/fast/scan_shift.sdc"]
+
+# The clock mux sequencer keeps running on the PLL clocks in scan shift.
+[[timing.clock]]
+name           = "pll_a_clk"
+modes          = ["scan_shift"]
+period_ns      = 0.800
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "pll_b_clk"
+modes          = ["scan_shift"]
+period_ns      = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The grade is the patched RTL of release 1.1, synthesized and laid out anew.
+[files]
+synth = "build/fast/1_synth.v"
+def   = "build/fast/6_final.def"
+gds   = "build/fast/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Abstract of release 1.1
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco1/6_final.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "the grade drops into the place of release 1.1 on the base die, so its ports, pins and outline are those of release 1.1"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The grade's A clock, pll_a_clk, at 1.25 GHz
+[[goal]]
+figure = "period_ns"
+max    = 0.800
