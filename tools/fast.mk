@@ -28,4 +28,40 @@ fast-src: $(FAST_DESIGN)
 fast-%: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) $*
 
-.PHONY: fast-src
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# The baseline times the routed layout of release 1.1 against the grade's
+# constraints. Each stage of the grade is then classed the same way.
+FAST_BASELINE := $(FAST_DIR)/reports/paths_baseline.txt
+FAST_STAGES   := 3_3_detail_place 4_3_cts_repair 5_2_route 6_final
+
+$(FAST_BASELINE): $(ECO_DIR)/6_final.odb flow/path_table.tcl $(FLOW_COMMON) $(FAST_SETTINGS) $(FAST_SDC)
+	@mkdir -p $(FAST_DIR)/reports $(FAST_DIR)/logs
+	$(ECO_ENV) FLOW_VARIANT=fast REPORT_MODE=func_a REPORT_STAGE=6_final REPORT_OUT=$@ \
+	    $(LAYPNR) flow/path_table.tcl > $(FAST_DIR)/logs/paths_baseline.log 2>&1 \
+	    || (tail -30 $(FAST_DIR)/logs/paths_baseline.log; rm -f $@; exit 1)
+	@grep -h "^path table" $(FAST_DIR)/logs/paths_baseline.log
+
+fast-path-classes: $(FAST_BASELINE) $(FAST_DESIGN) $(FAST_PINS)
+	$(FAST_MAKE) $(foreach stage,$(FAST_STAGES),$(FAST_DIR)/reports/paths_$(stage).txt)
+	python3 scripts/path_classes.py --paths "1.1 at 800 ps=$(FAST_BASELINE)" \
+	    $(foreach stage,$(FAST_STAGES),"$(stage)=$(FAST_DIR)/reports/paths_$(stage).txt") \
+	    | tee $(FAST_DIR)/reports/path_classes.txt
+
+.PHONY: fast-src fast-path-classes
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.2
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, timing models and constraints by mode, parasitics,
+# the picture and the interface tables of the grade
+handoff-fast: $(FAST_DESIGN) $(FAST_PINS) $(ECO_VIEWS)/rtb.lef
+	$(FAST_MAKE) gds views final_timing $(FAST_DIR)/reports/paths_6_final.txt doc/layout_fast.png
+	python3 scripts/compare_lef_pins.py --reference $(ECO_VIEWS)/rtb.lef --candidate $(FAST_DIR)/views/rtb.lef
+	python3 scripts/handoff_tables.py --views $(FAST_DIR)/views --reports $(FAST_DIR)/reports \
+	    --out doc/handoff_tables_1_2.rst --command "make handoff-fast"
+
+.PHONY: handoff-fast

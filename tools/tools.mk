@@ -138,6 +138,13 @@ $(BUILD_DIR)/reports/final_%.log: $(BUILD_DIR)/6_final.odb flow/report_timing.tc
 
 final_timing: $(foreach mode,$(REPORT_MODES),$(BUILD_DIR)/reports/final_$(mode).log)
 
+# Failing func_a endpoints of one stage, for the path classes
+$(BUILD_DIR)/reports/paths_%.txt: $(BUILD_DIR)/%.odb flow/path_table.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(BUILD_DIR)/reports
+	REPORT_MODE=func_a REPORT_STAGE=$* REPORT_OUT=$@ $(LAYPNR) flow/path_table.tcl > $(BUILD_DIR)/logs/paths_$*.log 2>&1 \
+	    || (tail -30 $(BUILD_DIR)/logs/paths_$*.log; rm -f $@; exit 1)
+	@grep -h "^path table" $(BUILD_DIR)/logs/paths_$*.log
+
 $(LAYOUT_PNG): $(BUILD_DIR)/6_final.def flow/picture.py
 	@rm -f $@
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD_DIR)/6_final.def \
