@@ -102,8 +102,9 @@ BAD_DEF    ?= $(FINAL_DEF)
 BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
-BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad
-BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL
+BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
+              lef-pins-bad
+BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -214,6 +215,51 @@ eco-frozen-bad: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
 .PHONY: eco-frozen eco-frozen-check eco-bench eco-mutants eco-own-checks eco-vectors-bad eco-frozen-bad
 
 # ----------------------------------------------------------------------------
+# Release 1.2: own checks of the 1.25 GHz grade
+# ----------------------------------------------------------------------------
+
+FAST_OWN := build/ownchecks/fast
+FAST_ENV := CONSTRAINT_DIR=constraints/fast
+
+fast-own-checks: handoff-fast
+	python3 scripts/check_slvt.py $(FAST_DIR)/6_final.def
+	$(FAST_ENV) CLOCK_DEF=$(FAST_DIR)/6_final.def CLOCK_SPEF=$(FAST_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/measure_clocks.tcl
+	$(FAST_ENV) GATING_DEF=$(FAST_DIR)/6_final.def GATING_SPEF=$(FAST_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/check_gating.tcl
+	python3 tests/check_layout_targets.py --def $(FAST_DIR)/3_3_detail_place.def --settings flow/settings.tcl
+	python3 tests/check_layout_targets.py --def $(FAST_DIR)/6_final.def --settings flow/settings.tcl
+	$(MAKE) xcheck-rtl xcheck-synth SIM_RTL="$(ECO_RTL)" SIM_NETLIST=$(FAST_DIR)/1_synth.v SIM_ROOT=$(FAST_OWN)
+	$(MAKE) scan-shift SCAN_ODB=$(FAST_DIR)/6_final.odb SIM_ROOT=$(FAST_OWN)
+	$(MAKE) equiv-place EQUIV_PLACED=$(FAST_DIR)/6_final.odb EQUIV_RTL="$(ECO_RTL)" EQUIV_HINTS=$(FAST_DIR)/synth/stages \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-fast
+
+fast-bench: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/fast-bench -j $(THREADS)
+
+# The grade's flow through placement, its early check and its layout targets
+fast-early: $(FAST_DESIGN)
+	$(MAKE) fast-detail_place
+	signoff run $(FAST_CONFIG) --early $(FAST_DIR)/3_3_detail_place.def --out build/signoff/fast-early -j $(THREADS)
+	python3 tests/check_layout_targets.py --def $(FAST_DIR)/3_3_detail_place.def --settings flow/settings.tcl
+
+# A copy of the grade's abstract with its first signal pin moved by one M4
+# track must be refused.
+lef-pins-bad:
+	@mkdir -p $(BAD_DIR)
+	@test -f $(FAST_DIR)/views/rtb.lef || (echo "no abstract $(FAST_DIR)/views/rtb.lef to derive the bad case from"; exit 1)
+	awk '/^  PIN / { pin = 1 } pin && !moved && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); \
+	    $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1; $$0 = "        " $$0 } { print }' \
+	    $(FAST_DIR)/views/rtb.lef > $(BAD_DIR)/lef_pins_bad.lef
+	@! cmp -s $(FAST_DIR)/views/rtb.lef $(BAD_DIR)/lef_pins_bad.lef
+	@if python3 scripts/compare_lef_pins.py --reference $(ECO_VIEWS)/rtb.lef --candidate $(BAD_DIR)/lef_pins_bad.lef \
+	        > $(BAD_DIR)/lef_pins_bad.log 2>&1; then \
+	    echo "compare_lef_pins passed an abstract with a moved pin"; exit 1; fi
+	@grep "^lef_pins: FAIL, signal pin" $(BAD_DIR)/lef_pins_bad.log
+
+.PHONY: fast-own-checks fast-bench fast-early lef-pins-bad
+
+# ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -252,7 +298,10 @@ signoff:
 	$(MAKE) release-1.0-check
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) eco-frozen-check eco-own-checks
+	$(MAKE) release-1.1-check
 	signoff run $(ECO_CONFIG) -j $(THREADS)
+	$(MAKE) fast-own-checks
+	signoff run $(FAST_CONFIG) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -265,7 +314,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants
+CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants fast-bench fast-early
 
 ci:
 	@passed=0; failed=0; \

@@ -1,6 +1,6 @@
 # ============================================================================
 # path_table.tcl
-# Failing setup endpoints of one mode, for the path classes
+# Setup endpoints near or over the limit, for the path classes
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -17,22 +17,25 @@ if {[file exists $spef_file]} {
     foreach corner $timing_corners {
         read_spef -corner $corner $build_dir/${stage}_$corner.spef
     }
+} elseif {[string match 5_1_* $stage]} {
+    error "path table: the global routes of $stage are not saved, so its wires cannot be estimated again"
 } elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }
 
-# One line a failing endpoint: slack, startpoint, endpoint, levels of logic
+# One line an endpoint within 50 ps of failing: slack, startpoint, endpoint,
+# levels of logic
 set channel [open $out w]
 set count 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 50.0] {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     set levels [expr {[llength [get_property $path points]] / 2}]
     puts $channel [format "%.2f %s %s %d" $slack $start $end $levels]
-    incr count
+    if {$slack < 0.0} { incr count }
 }
 close $channel
 puts [format "path table %s %s: %d failing endpoints, wns %.1f ps" $mode $stage $count [worst_slack -max]]

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # path_classes.py
-# Failing setup endpoints of func_a by path class
+# Setup endpoints of func_a by path class
 # ============================================================================
 
 import argparse
@@ -48,9 +48,10 @@ def read_table(path):
                 sys.exit(f"path_classes: FAIL, {path} line {number} is not a path line: {line.strip()!r}")
             slack, start, end, levels = match.groups()
             name = classify(start, end)
-            entry = rows.setdefault(name, {"count": 0, "worst": 0.0, "tns": 0.0, "path": "", "levels": 0})
-            entry["count"] += 1
-            entry["tns"] += float(slack)
+            entry = rows.setdefault(name, {"count": 0, "worst": float("inf"), "tns": 0.0, "path": "", "levels": 0})
+            if float(slack) < 0.0:
+                entry["count"] += 1
+                entry["tns"] += float(slack)
             if float(slack) < entry["worst"]:
                 entry.update(worst=float(slack), path=f"{start} to {end}", levels=int(levels))
     return rows
@@ -77,7 +78,9 @@ def main():
         label, path = item.split("=", 1)
         columns.append((label, read_table(path)))
 
-    header = ["Class"] + [f"{label}: endpoints, worst (ps), TNS (ns)" for label, _ in columns]
+    # Endpoints with 50 ps or more of slack are not listed, so a class
+    # without an entry has at least that much.
+    header = ["Class"] + [f"{label}: failing, worst (ps), TNS (ns)" for label, _ in columns]
     lines = []
     for name in order():
         if not any(name in rows for _, rows in columns):
@@ -85,15 +88,15 @@ def main():
         cells = [name]
         for _, rows in columns:
             entry = rows.get(name)
-            cells.append("0" if entry is None else
-                         f"{entry['count']}, {entry['worst']:.1f}, {entry['tns'] / 1000:.2f}")
+            cells.append("0, over +50" if entry is None else
+                         f"{entry['count']}, {entry['worst']:+.1f}, {entry['tns'] / 1000:.2f}")
         lines.append(cells)
     totals = ["all"]
     for _, rows in columns:
         count = sum(entry["count"] for entry in rows.values())
-        worst = min([entry["worst"] for entry in rows.values()] or [0.0])
+        worst = min([entry["worst"] for entry in rows.values()] or [float("inf")])
         tns = sum(entry["tns"] for entry in rows.values())
-        totals.append(f"{count}, {worst:.1f}, {tns / 1000:.2f}")
+        totals.append(f"{count}, {'over +50' if worst == float('inf') else format(worst, '+.1f')}, {tns / 1000:.2f}")
     lines.append(totals)
 
     widths = [max(len(row[index]) for row in [header] + lines) for index in range(len(header))]
@@ -111,7 +114,7 @@ def main():
             for name in order():
                 if name in rows:
                     entry = rows[name]
-                    print(f"  {name}: {entry['worst']:.1f} ps, {entry['levels']} levels, {entry['path']}")
+                    print(f"  {name}: {entry['worst']:+.1f} ps, {entry['levels']} levels, {entry['path']}")
 
 
 if __name__ == "__main__":
