@@ -306,3 +306,83 @@ constraints or the bench. None changed the RTL.
      - M1 to M7 are closed over the block, and M8 and M9 only at the block's
        own straps.
      - hand-off views
+
+4. Review of the speed grade plan
+=================================
+
+The plan of the 1.25 GHz grade of release 1.2 was reviewed by reading, and
+checked against the requirements, the rest of the plan, the limits of the
+specification and the documents of the released design. Five faults were
+shown with a failing case, and the plan was fixed. The Thornaby-RTB
+specification, section 18, carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The released constraints of ``func_a``, the functional modes, the
+       ports and ``scan_shift`` give 941 ps as a number, synthesis reads
+       them, and the three modes stand in the include that every sign-off
+       configuration shares. A grade configuration with that include is
+       timed at 941 ps and fails its period goal. Setting the released files
+       to 800 ps re-times release 1.0 to about -58 ps and release 1.1 to
+       about -106 ps, and breaks the checksum of 1.0 and the frozen table
+       of 1.1.
+     - high
+     - The grade has its own constraint set with the A period set once, its
+       own design description and its own mode list. Each top configuration
+       lists its modes, and the layout checksum of release 1.1 is kept
+       beside that of release 1.0.
+     - sign-off of ``rtb``, ``rtb-eco1`` and ``rtb-fast`` from one ``make
+       signoff``, with the checksums of release 1.0 and 1.1 (run 022)
+   * - G2
+     - The outline is fixed and release 1.1 routes at 56.8%, so the band of
+       3 points leaves about 370 um2. Sizing up to meet 800 ps, at about 23%
+       more cell area, gives about 66%, and hold buffers alone once took
+       this layout to 61.1%.
+     - high
+     - An area budget of about 370 um2, hold buffers included. Vt swaps come
+       first because they add no area, sizing up is used only on failing
+       cones, and a placement over 59% is stopped before routing.
+     - layout-target check on the grade's placed and routed layouts (runs
+       021 and 022)
+   * - G3
+     - The window base mask and the CRC error counter are loops on one
+       register and need about 58 ps and 106 ps, where useful skew gains
+       nothing. Elsewhere the 80 ps limit less the tree's 29 ps leaves about
+       50 ps, and hold at FF has 6 to 8 ps.
+     - medium
+     - The loops close with cells, SLVT and sizing on their cones. Useful
+       skew stays off them, within 50 ps, and is used only where hold at FF
+       is met in all three modes.
+     - path-class tables of the grade's run record and the own insertion
+       and skew check (runs 021 and 022)
+   * - G4
+     - The patched design description gives the bench 0.941 ns, so the
+       workload, the rate switch (ratio 1.33 instead of 1.56), gate
+       simulation and power activity are not the grade's. The macro's
+       Liberty power also rises, to about 6.7 mW, with 2.0 mW counted on
+       top.
+     - medium
+     - The grade's design description sets ``pll_a_clk`` to 0.800 ns, so
+       the unchanged bench runs at the grade's period. Power and drop come
+       from that run and are stated as estimates. A bench run that fails at
+       the new ratio stays in as a listed miss.
+     - the grade's sign-off bench, gatesim, power and ir (runs 020 and 022)
+   * - G5
+     - Signing off at the shortest period met moves the constraints and the
+       goal, which relaxes the target, and a slower part fails on a link
+       trained at 1.25 GHz.
+     - high
+     - A miss after three well-founded attempts stays on the pending list
+       with its best figure and cause, the verdict is SIGNOFF OPEN, and the
+       README says so. The remedy is an RTL change, reviewed as an
+       architecture change. The goal is on ``period_ns`` of ``pll_a_clk``,
+       the first clock of the grade's constraints.
+     - the grade's sign-off goals (run 022)

@@ -725,10 +725,10 @@ now join the limits as a goal.
 ================================
 
 No file under ``rtl/`` has changed since the freeze. The changes below are
-to the flow, the constraints, the bench and the hand-off views, and ECO 1,
-whose RTL change is kept as a patch (section 17). Each names the
-run record that gives its reason and figures, or the bench where the bench
-carries it.
+to the flow, the constraints, the bench and the hand-off views, ECO 1,
+whose RTL change is kept as a patch (section 17), and the speed grade of
+release 1.2 (section 18). Each names the run record that gives its reason
+and figures, or the bench where the bench carries it.
 
 =======================================  ======================================================  ==========
 Change                                   Reason                                                  Record
@@ -748,6 +748,8 @@ abstract open on M8 and M9               the top could not take its grid across 
 router's own commands in hooks           the layout scripts keep to OpenROAD's commands          run 016
 ECO 1, CRC error registers (release      link monitoring needs CRC errors apart from discards;   runs 018,
 1.1), section 17                         made as a patch on the released layout                  019
+speed grade 1.25 GHz (release 1.2),      base dies whose links train at 1.25 GHz, with the       runs 020
+section 18                               function and abstract of release 1.1                    to 022
 =======================================  ======================================================  ==========
 
 17. ECO 1: CRC error registers
@@ -875,3 +877,213 @@ a flood of one bad word a cycle across a timed clear gives the word that
 meets the clear, at the same offset as for ``DISCARD_COUNT(r)``. These checks
 rest on the fixed ratio of ``port_clk`` to ``ring_clk`` in the bench, with
 ``rate_sel`` at 0.
+
+18. Speed grade 1.25 GHz (release 1.2)
+======================================
+
+Release 1.2 is a faster grade of release 1.1 for base dies whose links
+train at 1.25 GHz. It has exactly the function of release 1.1, the released
+RTL with the ECO 1 patch applied, and is implemented anew from synthesis to
+GDS. The RTL, the bench, the test vectors and the patch do not change.
+Releases 1.0 and 1.1 are still built from the same tree and give their
+released layouts by checksum.
+
+18.1 Abstract
+-------------
+
+The grade keeps the outline of release 1.1 (die 112.698 x 156.330 um, core
+110.538 x 154.170 um) and its abstract: the same ports, pin order, pin
+shapes and layers. It therefore drops into the place of release 1.1 on the
+base die. The floorplan takes each signal pin's layer, shape and place from
+the final layout of release 1.1, and the frozen table of the grade's
+sign-off and a comparison of the two LEF abstracts hold them equal.
+
+18.2 Clocks
+-----------
+
+Only the A clock changes. The grade's clocks are given below.
+
+==============  ========================  ========  ==========  =========
+Clock           Modes                     Period    Setup unc.  Hold unc.
+==============  ========================  ========  ==========  =========
+``pll_a_clk``   all three                 800 ps    28 ps       8 ps
+``pll_b_clk``   all three                 1,250 ps  38 ps       8 ps
+``port_clk``    ``func_a``                800 ps    28 ps       8 ps
+``port_clk``    ``func_b``                1,250 ps  38 ps       8 ps
+``port_clk``    ``scan_shift``            10 ns     300 ps      8 ps
+``ring_clk``    ``func_a``, ``func_b``    10 ns     300 ps      8 ps
+``scan_clk``    ``scan_shift``            10 ns     300 ps      8 ps
+==============  ========================  ========  ==========  =========
+
+The setup uncertainty of the A clock stays at 28 ps, the floor that the
+limits set, although 3% of 800 ps would be 24 ps. In ``scan_shift`` both
+PLL clocks keep running at their periods (A at 800 ps) and clock the mux
+sequencer and the branch synchronizers, while ``scan_mode`` holds both PLL
+gates off.
+
+18.3 Port budgets
+-----------------
+
+Port budgets keep the shares of the port clock that release 1.1 uses. The
+table gives them in ``func_a`` in ps, counted as in section 10.1, so the
+inside share is 800 ps less the outside delay and the 28 ps of setup
+uncertainty.
+
+===============  ====  =====  =======  ======
+Ports            Dir   Share  Outside  Inside
+===============  ====  =====  =======  ======
+``fab_*``        in    45%    360      412
+``fab_*``        out   45%    360      412
+``ack_*``        in    50%    400      372
+``eg_*``         out   40%    320      452
+``ring_in_*``    in    4 ns   4,000    5,700
+``ring_out_*``   out   4 ns   4,000    5,700
+===============  ====  =====  =======  ======
+
+The ring ports are timed on ``ring_clk``, 4 ns each way, and the budgets in
+``func_b`` are those of section 10.1. Scan ports take 50% of the clock that
+times them, which is 400 ps of ``port_clk`` in ``func_a``, 625 ps in
+``func_b`` and 5 ns in ``scan_shift``. The pins of chain 8 take 5 ns of
+``ring_clk`` or ``scan_clk``.
+
+18.4 Bounds on the A period
+---------------------------
+
+The released constraints give 941 ps as a number in the A clock, in the
+bounds between the PLL clocks and in the bound on the asynchronous inputs.
+Synthesis and the released layouts read them, so they are left untouched.
+The grade has a constraint set of its own, in which the A period is set
+once and every bound below is derived from it again.
+
+================  ============  ========  ===============================================
+Bound             Modes         Value     Paths
+================  ============  ========  ===============================================
+PLL crossings     all three     800 ps    ``pll_a_clk`` to ``pll_b_clk`` and back, one A
+                                          period
+async inputs      all three     800 ps    ``rate_sel``, ``mux_rst_n``, ``port_rst_n`` and
+                                          ``ring_rst_n`` to their synchronizers
+ring handshake    ``func_a``    800 ps    ring to port and port to ring, one port period
+ring handshake    ``func_b``    1,250 ps  ring to port and port to ring, one port period
+================  ============  ========  ===============================================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+-hold``, as in section 7.5. The clock-gating checks at the two PLL branch
+gates (enable setup and hold at each gate) are timed on the grade's
+constraints in ``func_a`` and ``func_b`` at every corner, and so at the new
+period.
+
+18.5 Area budget
+----------------
+
+The outline is fixed, so the grade has an area budget. It is derived below
+from the routed layout of release 1.1, with utilization counted as in
+section 9.1 (cells, taps and macros over the core).
+
+======================================  ==========  =================
+Item                                    Area (um2)  Note
+======================================  ==========  =================
+core, 110.538 x 154.170 um              17,041.6
+standard cells of release 1.1           6,743.9     routed
+taps, 4,488 of 0.108 x 0.27 um          130.9
+ten macros, 8.36 x 33.6 um              2,809.0
+total of release 1.1                    9,683.8     56.8% of the core
+59% of the core                         10,054.5    top of the band
+budget of the grade                     370.7       about 370
+======================================  ==========  =================
+
+The band of section 9.1 is 3 points around 56%, so the grade may add about
+370 um2 of cell area, hold buffers included, which puts utilization at
+about 59%. A placement that ends over 59% is stopped before routing and its
+cause is found.
+
+18.6 Timing closure
+-------------------
+
+Every ``func_a`` path has 141 ps less slack than in release 1.1, because
+the period falls from 941 to 800 ps and the setup uncertainty stays at
+28 ps. The worst paths of release 1.1 (the window's minimum-offset
+reduction, the resend queues of the ack decoders, the window head slot and
+the CRC error counter) then need about 60 to 110 ps each. Two are loops on
+one register, where useful skew gains nothing: the window base mask needs
+about 58 ps, and the counter (+34.5 ps at 941 ps) about 106 ps, or 12% of
+its path delay.
+
+The means below are used in this order, and LVT is the default cell.
+
+======  ===============  =============================================================
+Order   Means            Use
+======  ===============  =============================================================
+1       synthesis        at the grade's period
+2       placement        the window loop and the bitmap in one cluster beside the ack
+                         decoders, the counter beside the port registers
+3       SLVT             put onto the failing cones by repair. It has the footprint of
+                         LVT and is 13 to 17% faster, so it adds no area. Its share of
+                         cells is reported at each stage against the limit of 35%.
+4       sizing up        on the failing cones only
+5       useful skew      off the two loops only, within 50 ps over the tree's own
+                         skew, and only where hold at FF stays met in all three modes
+======  ===============  =============================================================
+
+The 50 ps is the 80 ps skew limit less the 29 ps of the tree of release
+1.1. One tree serves both functional modes, with an insertion delay of at
+most 350 ps and a skew of at most 80 ps from each PLL pin (section 10.3).
+
+18.7 Power and IR drop
+----------------------
+
+Dynamic power rises with the clock by 941/800 = 1.18, so the standard-cell
+power of the workload rises by about 18%. The drop check counts each macro
+at its Liberty power plus the fixed 2.0 mW per macro of the limits, which
+would scale to about 2.35 mW at 1.25 GHz. The figures per macro are given
+below in mW, all estimates from the typical view.
+
+=================================  ==========  ========
+Item                               1.0625 GHz  1.25 GHz
+=================================  ==========  ========
+Liberty power                      5.7         6.7
+added power, scaled with clock     2.0         2.35
+total, scaled                      7.7         9.05
+total, counted by the drop check   7.7         8.7
+=================================  ==========  ========
+
+At 1.25 GHz the drop check counts about 0.35 mW (4%) less per macro than the
+scaled figure, or 3.5 mW for the ten. The static drop is held to 3% per
+rail, and the grade's drop figure is stated as an estimate with that
+difference. Scaled from the 1.29% of release 1.1, it is about 1.5%.
+
+18.8 Sign-off
+-------------
+
+The grade has a sign-off configuration of its own. ``make signoff`` signs
+off ``rtb``, ``rtb-eco1`` and ``rtb-fast`` in one run.
+
+==================  ============================================================
+Item                Value
+==================  ============================================================
+name                ``rtb-fast``
+build folder        ``build/fast``
+design description  generated from the patched one, with ``pll_a_clk`` at
+                    0.800 ns
+modes               ``func_a``, ``func_b`` and ``scan_shift``, on the grade's
+                    constraint set
+frozen table        starts from the final DEF of release 1.1 and keeps ports,
+                    pin order, pins and outline
+goal                ``period_ns`` (``pll_a_clk``) of 0.800 ns or less
+==================  ============================================================
+
+If three well-founded layout attempts miss 800 ps, the goal stays on the
+pending list with the best figure and its cause, the verdict is SIGNOFF
+OPEN, and the grade is not signed off at 1.25 GHz. The period and the goal
+are never moved to what was met, because a slower part would fail on a
+link trained at 1.25 GHz. The remedy for such a miss is an RTL change,
+reviewed as an architecture change in a later release.
+
+18.9 Verification
+-----------------
+
+The bench, gate simulation, workload activity and power of the grade run
+at the grade's period, because its design description, generated from the
+patched one, gives ``pll_a_clk`` 0.800 ns. The bench's PLL B period stays
+1.25 ns, so the rate switch runs at a ratio of 1.25/0.800 = 1.5625 against
+1.25/0.941 = 1.33 in release 1.1. The unchanged bench passed all twelve
+runs at 0.800 ns under the sign-off command (run 020).
