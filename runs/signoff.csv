@@ -27,3 +27,17 @@ rtb-eco1,setup_slack_ns,0.034501
 rtb-eco1,synth_cells,42075
 rtb-eco1,timed_endpoints,65395
 rtb-eco1,wire_length_um,403270
+rtb-fast,bench_egress_flits_per_cycle,1
+rtb-fast,cell_area_um2,6708.59
+rtb-fast,core_area_um2,17041.6
+rtb-fast,die_area_um2,17618.1
+rtb-fast,excepted_endpoints,1628
+rtb-fast,exceptions,25
+rtb-fast,hold_slack_ns,0.005919
+rtb-fast,max_delays_ns,12.05
+rtb-fast,period_ns,0.8
+rtb-fast,power_mw,120.298
+rtb-fast,setup_slack_ns,0.033623
+rtb-fast,synth_cells,43069
+rtb-fast,timed_endpoints,65395
+rtb-fast,wire_length_um,401786
