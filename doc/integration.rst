@@ -375,6 +375,29 @@ The block's own static IR drop is held to 3% per rail from its M9 supply
 pins. The drop of the die grid to those pins adds to it and must be budgeted
 at the die level.
 
+8.5 Release 1.2
+---------------
+
+Release 1.2 is the 1.25 GHz grade of release 1.1, with the same function
+and a new layout (Thornaby-RTB specification, section 18). Its abstract has
+the ports, pin order, pin shapes and layers and the outline of release 1.1,
+so it takes the same place on the die, and ``make handoff-fast`` compares
+the pins of the two abstracts. The die must give ``pll_a_clk`` a period of
+800 ps in ``func_a``. ``pll_b_clk``, ``ring_clk`` and ``scan_clk`` keep
+their periods, and the partner budgets keep their shares of the port clock
+(``fab_`` 360 ps, ``ack_`` 400 ps and ``eg_`` 320 ps at 800 ps).
+
+``make handoff-fast`` builds the views of the table in section 8.1 from the
+grade's layout into ``build/fast`` and its ``views`` folder, with models
+and constraints of each mode at the grade's periods. The scan chains of the
+grade hold 1,079 flops each, 1,078 in chain 4 and 77 in chain 8. The port
+timing of the grade, generated from its views as for release 1.1, is given
+below.
+
+.. include:: handoff_tables_1_2.rst
+   :start-after: .. timing-tables
+   :end-before: .. abstract-tables
+
 9. Pins
 =======
 
