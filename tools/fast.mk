@@ -65,3 +65,13 @@ handoff-fast: $(FAST_DESIGN) $(FAST_PINS) $(ECO_VIEWS)/rtb.lef
 	    --out doc/handoff_tables_1_2.rst --command "make handoff-fast"
 
 .PHONY: handoff-fast
+
+# The stop of the area budget must refuse a placement over a lower budget.
+FAST_RUN_ENV := BUILD_DIR=$(FAST_DIR) SYNTH_DIR=$(FAST_DIR)/synth SYNTH_NETLIST=$(FAST_DIR)/1_synth.v FLOW_VARIANT=fast
+
+utilization-stop-bad: $(FAST_DIR)/3_3_detail_place.odb
+	$(FAST_RUN_ENV) $(LAYPNR) tests/utilization_stop.tcl > $(FAST_DIR)/logs/utilization_stop_bad.log 2>&1 \
+	    || (tail -5 $(FAST_DIR)/logs/utilization_stop_bad.log; exit 1)
+	@grep "^utilization stop: refused" $(FAST_DIR)/logs/utilization_stop_bad.log
+
+.PHONY: utilization-stop-bad
