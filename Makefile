@@ -103,8 +103,8 @@ BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
 BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
-              lef-pins-bad
-BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL
+              lef-pins-bad utilization-stop-bad
+BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -219,13 +219,13 @@ eco-frozen-bad: $(ECO_DIR)/patch.tcl scripts/eco_frozen.py
 # ----------------------------------------------------------------------------
 
 FAST_OWN := build/ownchecks/fast
-FAST_ENV := CONSTRAINT_DIR=constraints/fast
+FAST_CHECK_ENV := CONSTRAINT_DIR=constraints/fast
 
 fast-own-checks: handoff-fast
 	python3 scripts/check_slvt.py $(FAST_DIR)/6_final.def
-	$(FAST_ENV) CLOCK_DEF=$(FAST_DIR)/6_final.def CLOCK_SPEF=$(FAST_DIR)/6_final_slow.spef \
+	$(FAST_CHECK_ENV) CLOCK_DEF=$(FAST_DIR)/6_final.def CLOCK_SPEF=$(FAST_DIR)/6_final_slow.spef \
 	    openroad -no_init -exit scripts/measure_clocks.tcl
-	$(FAST_ENV) GATING_DEF=$(FAST_DIR)/6_final.def GATING_SPEF=$(FAST_DIR)/6_final_slow.spef \
+	$(FAST_CHECK_ENV) GATING_DEF=$(FAST_DIR)/6_final.def GATING_SPEF=$(FAST_DIR)/6_final_slow.spef \
 	    openroad -no_init -exit scripts/check_gating.tcl
 	python3 tests/check_layout_targets.py --def $(FAST_DIR)/3_3_detail_place.def --settings flow/settings.tcl
 	python3 tests/check_layout_targets.py --def $(FAST_DIR)/6_final.def --settings flow/settings.tcl
@@ -269,7 +269,7 @@ lef-pins-bad:
 DRC_SEEDS    ?= 1 2 3 4 5 6 7 8
 DRC_CONFIG   ?= $(ECO_CONFIG)
 DRC_PARALLEL ?= 4
-DRC_OUT      := build/signoff/drc-seeds
+DRC_OUT      ?= build/signoff/drc-seeds
 DIE_BOX      := 0 0 $(shell awk '/^set die_width/ { w = $$3 } /^set die_height/ { h = $$3 } END { print w, h }' flow/settings.tcl)
 
 drc-seeds:
