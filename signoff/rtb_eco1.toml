@@ -70,3 +70,14 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 6968
+
+# ----------------------------------------------------------------------------
+# Directed bench
+# ----------------------------------------------------------------------------
+
+# Bitmap bit (121, 3) and bit 2 of UNCORRECTABLE_COUNT, which the main bench
+# sees only when its timing happens to expose them
+[[extra_bench]]
+top      = "rtb_counters_tb"
+files    = ["tests/rtb_counters_tb.sv"]
+plusargs = ["+test=bitmap", "+test=uncorrectable"]

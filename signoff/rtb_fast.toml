@@ -63,3 +63,14 @@ reason = "the grade drops into the place of release 1.1 on the base die, so its 
 [[goal]]
 figure = "period_ns"
 max    = 0.800
+
+# ----------------------------------------------------------------------------
+# Directed bench
+# ----------------------------------------------------------------------------
+
+# Bitmap bit (121, 3) and bit 2 of UNCORRECTABLE_COUNT, which the main bench
+# sees only when its timing happens to expose them
+[[extra_bench]]
+top      = "rtb_counters_tb"
+files    = ["tests/rtb_counters_tb.sv"]
+plusargs = ["+test=bitmap", "+test=uncorrectable"]
