@@ -639,6 +639,24 @@ Note that a double error injected at bit 8k+7 of macro 8 lands in two check
 bytes and gives two corrected words, and one at bit 56 or 63 of macro 9
 flips one stored bit only. Neither poisons the flit.
 
+A directed testbench of the same top (``rtb_counters_tb``) runs beside the
+main one in the sign-off of releases 1.1 and 1.2. Its two runs are given
+below. Both check every egress flit against a copy of the flits sent, and
+the credit count throughout.
+
+=============  ===================================================================
+Run            Drives and checks
+=============  ===================================================================
+bitmap         a full store with receiver 3 holding back flit 121 alone: exactly
+               121 credits, no credit for its later selective acknowledges, one
+               resend for its SREJ of flit 121, then an SREJ from every receiver
+               for every slot, each giving exactly one resend
+uncorrectable  ``UNCORRECTABLE_COUNT`` driven through 0 to 8, 10, 12 and 13 by
+               double errors from ``ECC_INJECT``, one at a time and in
+               consecutive resends, cleared and counted again to 5, each value
+               read on both parities of the port cycle
+=============  ===================================================================
+
 13.2 Models
 -----------
 
