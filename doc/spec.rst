@@ -1026,7 +1026,8 @@ one register, where useful skew gains nothing: the window base mask needs
 about 58 ps, and the counter (+34.5 ps at 941 ps) about 106 ps, or 12% of
 its path delay.
 
-The means below are used in this order, and LVT is the default cell.
+The means below are taken in this order, each only while paths still fail,
+and LVT is the default cell.
 
 ======  ===============  =============================================================
 Order   Means            Use
