@@ -20,7 +20,13 @@ File                       Content
                            written by ``sha256sum`` from the rebuild of run 019, whose
                            generated documents equal those of run 017; ``make
                            release-1.0-check`` compares each rebuild with it
+``release_1.1.sha256``     the checksum of the release 1.1 layout (``build/eco1/6_final.def``),
+                           written by ``sha256sum`` from a rebuild equal to that of run 019
+                           (11bca64f); ``make release-1.1-check`` compares each rebuild with
+                           it
 =========================  =================================================================
 
 The ECO's stages, its sign-off configuration and its records are described
 in the specification, section 17, and in the run records 018 and 019.
+Release 1.2, the 1.25 GHz grade, builds the same patched copy from
+synthesis on (specification, section 18).
