@@ -92,7 +92,9 @@ The picture of the grade (``doc/layout_fast.png``) was compared with that of
 release 1.1. The units sit where they sat: ingress to the west, the store's
 read registers and egress to the east, and the ack decoders, the bitmap and
 the window in the south half, with the port registers at the south-west.
-The counter now lies inside the port registers, where in release 1.1 its
+The ten macros stand exactly where release 1.1 has them (same origins and
+orientation in both final DEFs), since the data flow gave no reason to move
+them. The counter now lies inside the port registers, where in release 1.1 its
 cells were spread through the decoders by the ECO. Global routing's
 tightest area lies between the middle macro column and the decoders
 (52.4, 44.5 um), as crowded as release 1.0's at the west column.
