@@ -214,7 +214,8 @@ placement takes its pins from the final layout of release 1.1, so CI also
 builds release 1.0 to its final layout and ECO 1 on it. CI leaves to `make
 signoff` the routed layouts' own checks, the hand-off views, the grade's
 coverage, mutants, gate simulation, power and the rest of its sign-off.
-Other targets:
+`.ci/run` with an empty HOME passed on a clean clone of commit db74249 in
+12 min 59 s at 8 threads (9 steps). Other targets:
 
 | Target | What it does |
 |---|---|
