@@ -126,3 +126,28 @@ scan-shift-bad: $(SIM_ROOT)/scan-bad/placed_rvt.v $(SCAN_DIR)/scan_chains.svh te
 	$(call sim_run,scan-shift-bad,$(NETLIST_MODELS) $< tests/scan_shift_tb.sv,scan_shift_tb,-nospecify +incdir+$(SCAN_DIR),1)
 
 .PHONY: xcheck-rtl xcheck-synth xcheck-place xcheck-bad scan-chains scan-shift scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Directed bench on a layout's netlist
+# ----------------------------------------------------------------------------
+
+# The bench ends with BENCH PASS or BENCH FAIL, so a run passes only with
+# exit 0 and that line.
+COUNTERS_TESTS  := bitmap uncorrectable
+COUNTERS_PERIOD ?= 0.800
+
+define counters_run
+	@mkdir -p $(SCAN_DIR)/counters-$(1)
+	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v tests/rtb_counters_tb.sv > $(SCAN_DIR)/counters-$(1)/files.f
+	@status=0; $(POPPY) -f $(SCAN_DIR)/counters-$(1)/files.f --top rtb_counters_tb -nospecify \
+	    +test=$(1) +period_ns=$(COUNTERS_PERIOD) > $(SCAN_DIR)/counters-$(1)/sim.log 2>&1 || status=$$?; \
+	    echo "counters $(1) on $(SCAN_ODB): exit $$status, $$(grep -h -m 1 'BENCH \(PASS\|FAIL\)' $(SCAN_DIR)/counters-$(1)/sim.log || echo 'no verdict')"; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(SCAN_DIR)/counters-$(1)/sim.log \
+	        || (tail -20 $(SCAN_DIR)/counters-$(1)/sim.log; exit 1)
+
+endef
+
+counters-netlist: $(SCAN_DIR)/placed_rvt.v tests/rtb_counters_tb.sv
+	$(foreach test,$(COUNTERS_TESTS),$(call counters_run,$(test)))
+
+.PHONY: counters-netlist

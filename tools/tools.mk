@@ -16,6 +16,7 @@ PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
 SYNTH_SDC     ?= constraints/func_a.sdc
 PIN_TEMPLATE  ?=
 FLOW_VARIANT  ?=
+STITCH_FROM   ?= 3_1_place
 
 SDC_FILES     := $(wildcard constraints/*.sdc)
 FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
@@ -57,7 +58,8 @@ $(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST) $(PIN_TEMPLA
 $(eval $(call layout_stage,2_2_scan_replace,scan_replace,$(BUILD_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_pdn,pdn,$(BUILD_DIR)/2_2_scan_replace.odb))
 $(eval $(call layout_stage,3_1_place,place,$(BUILD_DIR)/2_3_pdn.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD_DIR)/3_1_place.odb))
+$(eval $(call layout_stage,3_1_spare,spare,$(BUILD_DIR)/3_1_place.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD_DIR)/$(STITCH_FROM).odb))
 $(eval $(call layout_stage,3_3_detail_place,detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,4_1_cts,cts,$(BUILD_DIR)/3_3_detail_place.odb))
 $(eval $(call layout_stage,4_2_scan_order,scan_order,$(BUILD_DIR)/4_1_cts.odb))
@@ -173,5 +175,5 @@ check-layout-bad:
 	fi
 
 
-.PHONY: synth floorplan scan_replace pdn place scan_stitch detail_place placed_timing picture \
+.PHONY: synth floorplan scan_replace pdn place spare scan_stitch detail_place placed_timing picture \
         cts scan_order cts_repair route eco final gds views final_timing check-layout-bad
