@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 3_1_place
+load_stage $stitch_from
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

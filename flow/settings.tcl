@@ -108,6 +108,7 @@ set mesh_offset      5.0
 # ----------------------------------------------------------------------------
 
 set place_density    0.65
+set stitch_from      3_1_place
 # Utilization over which a stage stops; empty for none
 set utilization_stop ""
 set port_buffer      BUFx2_ASAP7_75t_L
