@@ -27,9 +27,12 @@ if {[file exists $spef_file]} {
 
 # One line an endpoint within 50 ps of failing: slack, startpoint, endpoint,
 # levels of logic
+# Endpoints within 50 ps are listed unless a wider bound is asked for, as
+# for the slack of every class.
+set bound [expr {[info exists ::env(REPORT_SLACK_MAX)] ? $::env(REPORT_SLACK_MAX) : 50.0}]
 set channel [open $out w]
 set count 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 50.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound] {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
@@ -39,3 +42,18 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 close $channel
 puts [format "path table %s %s: %d failing endpoints, wns %.1f ps" $mode $stage $count [worst_slack -max]]
+
+# Loops on one register
+foreach {name pattern} {
+    "CRC error counter" u_port_regs.u_crc_error_count.count*
+    "window base mask"  u_control.u_window.base_mask*
+} {
+    set cells [get_cells $pattern]
+    set path [lindex [find_timing_paths -path_delay max -from $cells -to $cells] 0]
+    if {$path eq ""} {
+        error "path table: no path from $pattern to itself"
+    }
+    puts [format "path loop %s %s: %+.1f ps, %d levels, %s to %s" $mode $name [get_property $path slack] \
+        [expr {[llength [get_property $path points]] / 2}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}

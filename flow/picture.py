@@ -70,6 +70,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--mark", help="cells whose names start with this are drawn apart")
+    parser.add_argument("--mark-name", default=MARK_NAME, help="legend entry of the marked cells")
     return parser.parse_args()
 
 
@@ -386,7 +387,7 @@ def main():
     if arguments.mark:
         if not counts["marked"]["cells"]:
             raise ValueError(f"no cell starts with {arguments.mark}")
-        legend_line(MARK_NAME, MARK_COLOUR)
+        legend_line(arguments.mark_name, MARK_COLOUR)
     y_line -= round(LINE_PX * dbu_per_px / 2)
     legend_line("Pins")
     for name, _, colour in PIN_GROUPS:
