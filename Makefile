@@ -45,6 +45,7 @@ include tools/sim.mk
 ifeq ($(FLOW_VARIANT),)
 include tools/eco.mk
 include tools/fast.mk
+include tools/spare.mk
 endif
 
 # ----------------------------------------------------------------------------
@@ -103,8 +104,8 @@ BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
 BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
-              lef-pins-bad utilization-stop-bad
-BAD_LINE   := check_slvt: FAIL|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
+              lef-pins-bad utilization-stop-bad spares-bad
+BAD_LINE   := check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -260,6 +261,63 @@ lef-pins-bad:
 .PHONY: fast-own-checks fast-bench fast-early lef-pins-bad
 
 # ----------------------------------------------------------------------------
+# Release 1.3: own checks of the grade with spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_OWN  := build/ownchecks/spare
+SPARE_PLAN := $(SPARE_DIR)/reports/spare_plan.json
+SPARE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                fakeregfile_128x64.lef)
+SPARE_ARGS := --plan $(SPARE_PLAN) $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+
+# The reserve on the placed and on the final layout
+spare-check-placed: $(FAST_DESIGN)
+	$(MAKE) spare-detail_place
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/3_3_detail_place.def $(SPARE_ARGS)
+
+spare-check:
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/6_final.def $(SPARE_ARGS)
+
+spares-bad:
+	@test -f $(SPARE_DIR)/6_final.def || (echo "no layout $(SPARE_DIR)/6_final.def to derive the bad cases from"; exit 1)
+	python3 tests/spare_bad_cases.py --def $(SPARE_DIR)/6_final.def $(SPARE_ARGS) --out $(BAD_DIR)/spares
+
+# Release 1.3 starts from the grade's synthesized netlist, so the layout
+# run reads that file itself. Its checksum goes into the run record.
+spare-netlist: $(FAST_DESIGN)
+	$(MAKE) fast-synth
+	sha256sum $(FAST_DIR)/1_synth.v
+
+spare-own-checks: handoff-spare
+	python3 scripts/check_slvt.py $(SPARE_DIR)/6_final.def
+	$(FAST_CHECK_ENV) CLOCK_DEF=$(SPARE_DIR)/6_final.def CLOCK_SPEF=$(SPARE_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/measure_clocks.tcl
+	$(FAST_CHECK_ENV) GATING_DEF=$(SPARE_DIR)/6_final.def GATING_SPEF=$(SPARE_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/check_gating.tcl
+	python3 tests/check_layout_targets.py --def $(SPARE_DIR)/3_3_detail_place.def --settings flow/settings.tcl
+	python3 tests/check_layout_targets.py --def $(SPARE_DIR)/6_final.def --settings flow/settings.tcl
+	$(MAKE) spare-check
+	$(MAKE) xcheck-place SCAN_ODB=$(SPARE_DIR)/6_final.odb SIM_ROOT=$(SPARE_OWN)
+	$(MAKE) scan-shift SCAN_ODB=$(SPARE_DIR)/6_final.odb SIM_ROOT=$(SPARE_OWN)
+	$(MAKE) equiv-place EQUIV_PLACED=$(SPARE_DIR)/6_final.odb EQUIV_RTL="$(ECO_RTL)" EQUIV_HINTS=$(FAST_DIR)/synth/stages \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-spare
+
+# The sign-off command runs the directed bench on the RTL alone, so it runs
+# here on the final netlists of releases 1.2 and 1.3.
+counters-netlists:
+	$(MAKE) counters-netlist SCAN_ODB=$(FAST_DIR)/6_final.odb SIM_ROOT=$(FAST_OWN)
+	$(MAKE) counters-netlist SCAN_ODB=$(SPARE_DIR)/6_final.odb SIM_ROOT=$(SPARE_OWN)
+
+# Release 1.3's flow through placement, its early check, its layout targets
+# and the reserve on the placed layout
+spare-early: $(FAST_DESIGN)
+	$(MAKE) spare-check-placed
+	signoff run $(SPARE_CONFIG) --early $(SPARE_DIR)/3_3_detail_place.def --out build/signoff/spare-early -j $(THREADS)
+	python3 tests/check_layout_targets.py --def $(SPARE_DIR)/3_3_detail_place.def --settings flow/settings.tcl
+
+.PHONY: spare-check-placed spare-check spares-bad spare-netlist spare-own-checks counters-netlists spare-early
+
+# ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -279,7 +337,7 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds release-1.0-check release-1.1-check
+.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
@@ -292,6 +350,9 @@ release-1.0-check: $(BUILD_DIR)/6_final.def
 release-1.1-check: $(ECO_DIR)/6_final.def
 	sha256sum -c eco/release_1.1.sha256
 
+release-1.2-check: $(FAST_DIR)/6_final.def
+	sha256sum -c eco/release_1.2.sha256
+
 signoff:
 	rm -rf build/*
 	$(MAKE) own-checks
@@ -301,7 +362,10 @@ signoff:
 	$(MAKE) release-1.1-check
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 	$(MAKE) fast-own-checks
+	$(MAKE) release-1.2-check
 	signoff run $(FAST_CONFIG) -j $(THREADS)
+	$(MAKE) spare-own-checks counters-netlists
+	signoff run $(SPARE_CONFIG) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -314,7 +378,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants fast-bench fast-early
+CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants fast-bench fast-early spare-early
 
 ci:
 	@passed=0; failed=0; \

@@ -24,9 +24,15 @@ File                       Content
                            written by ``sha256sum`` from a rebuild equal to that of run 019
                            (11bca64f); ``make release-1.1-check`` compares each rebuild with
                            it
+``release_1.2.sha256``     the checksum of the release 1.2 layout (``build/fast/6_final.def``),
+                           written by ``sha256sum`` from the layout of run 022 (b8a570e3),
+                           which equals that of run 021; ``make release-1.2-check`` compares
+                           each rebuild with it
 =========================  =================================================================
 
 The ECO's stages, its sign-off configuration and its records are described
 in the specification, section 17, and in the run records 018 and 019.
 Release 1.2, the 1.25 GHz grade, builds the same patched copy from
-synthesis on (specification, section 18).
+synthesis on (specification, section 18). Release 1.3 lays out the grade's
+synthesized netlist anew with a reserve of spare cells (specification,
+section 19).
