@@ -386,3 +386,81 @@ specification, section 18, carries every fix.
        architecture change. The goal is on ``period_ns`` of ``pll_a_clk``,
        the first clock of the grade's constraints.
      - the grade's sign-off goals (run 022)
+
+5. Review of the spare-cell reserve plan
+========================================
+
+The plan of the spare-cell reserve of release 1.3 was reviewed by reading,
+and its figures were recomputed. Its first allocation came to 36 clusters
+of 13 cells (468 cells, about 50 um2, 0.9% of the cells), not 40 clusters
+of 12. Five faults were shown with a failing case, and the plan was fixed.
+The Thornaby-RTB specification, section 19, carries every fix. The rows
+S1 to S5 below belong to this section, and the cases S1 to S6 of section 2
+are a separate list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every input of a cluster but the clock is tied low, which ties the
+       spare flops' scan enable and scan input. The flops then cannot be on
+       a chain, and if they are stitched they break the rules on tied
+       inputs and open outputs.
+     - medium
+     - Only gate inputs and flop D pins are tied. Scan enable joins
+       ``scan_en``, and scan input and output are stitched into the chain.
+       The reserve check tests these connections.
+     - the reserve check on the final layout and its bad cases (``make
+       spares-bad``, in ``make own-checks-bad``), scan shift through every
+       chain of release 1.3 (``make spare-own-checks``, run 024)
+   * - S2
+     - Four clusters in the ingress band of 25 x 156 um stand about 39 um
+       apart, so a flop midway between two has no two clusters within
+       15 um. The channels between the macro columns are barred, which
+       leaves the read registers there with none.
+     - medium
+     - A grid over the whole placeable core, channels included outside the
+       pin-access keep-outs, of about one cluster per 450 um2 and with two
+       clusters within about 21 um of every logic cell. Extra clusters
+       stand in the ack decoders, the bitmap and the window.
+     - worst and 95th-percentile distance of the reserve check on the
+       final layout (runs 023 and 024)
+   * - S3
+     - The spare flops of the ring node's cluster are on ``port_clk``. A
+       fix there would move them to a ``ring_clk`` net that the tree does
+       not balance, and in shift their chain crosses into the ring tree,
+       where no hold buffer can be added under fixed base layers.
+     - medium
+     - The ring node's spare flops are on ``ring_clk`` and in the ring
+       chain. The clock mux and the synchronizers are outside the reserve.
+     - clock and chain of each spare flop in the reserve check, and scan
+       shift
+   * - S4
+     - A metal-only change can neither swap a threshold voltage, resize a
+       cell nor add a buffer, and the period cannot move. A fix in a unit
+       that closed at 800 ps with little margin needs faster spare gates
+       and a hold buffer of its own.
+     - high
+     - Clusters in the ack decoders, bitmap, window and port registers
+       hold half of their gates in SLVT and one more buffer. Release 1.3
+       records the setup slack of the worst path of each class and of the
+       two loops on one register. A change that would leave a negative
+       slack is not made metal-only.
+     - SLVT share check with the reserve counted, and the slack table by
+       path class in the run record (runs 023 and 024)
+   * - S5
+     - The plan left the spare registers as a ``tool:`` item. The sign-off
+       command compares added cells in functional mode once they are
+       declared with ``[[inserted]]``, and takes allowed structures from
+       ``[[allow]]``.
+     - low
+     - The reserve is declared with those tables, with reasons. A
+       ``tool:`` item is left only if they fail, with the list of unproved
+       points as its record.
+     - sign-off equiv, rtl and structure of ``rtb-spare`` (run 024)

@@ -398,6 +398,43 @@ below.
    :start-after: .. timing-tables
    :end-before: .. abstract-tables
 
+8.6 Release 1.3
+---------------
+
+Release 1.3 is the grade of release 1.2 with a reserve of spare cells for
+later metal-only fixes (Thornaby-RTB specification, section 19). It has the
+function, clocks and partner budgets of release 1.2 and the abstract of
+release 1.1, so it takes the same place on the die. ``make handoff-spare``
+compares the pins of its abstract with those of release 1.1.
+
+The netlist holds 741 spare cells in 55 clusters, whose instance names start
+with ``spare_``. Their gate inputs and flop D pins are tied low and their
+gate outputs are open. The 110 spare flops are scan flops on the chains of
+their clock, so the chains are longer than in release 1.2, as given below.
+
+=======  ===========  ===========
+Chain    Release 1.2  Release 1.3
+=======  ===========  ===========
+0 to 3   1,079        1,092
+4        1,078        1,091
+5 to 7   1,079        1,092
+8        77           83
+=======  ===========  ===========
+
+Test pattern generation must include the spare flops, with the chain order
+read from the delivered netlist of release 1.3. Each spare flop captures
+the 0 on its D pin.
+
+``make handoff-spare`` builds the views of the table in section 8.1 from
+the layout of release 1.3 into ``build/spare`` and its ``views`` folder,
+with models and constraints of each mode at the grade's periods. The port
+timing of release 1.3, generated from its views as for release 1.2, is
+given below.
+
+.. include:: handoff_tables_1_3.rst
+   :start-after: .. timing-tables
+   :end-before: .. abstract-tables
+
 9. Pins
 =======
 

@@ -744,8 +744,9 @@ now join the limits as a goal.
 
 No file under ``rtl/`` has changed since the freeze. The changes below are
 to the flow, the constraints, the bench and the hand-off views, ECO 1,
-whose RTL change is kept as a patch (section 17), and the speed grade of
-release 1.2 (section 18). Each names the run record that gives its reason
+whose RTL change is kept as a patch (section 17), the speed grade of
+release 1.2 (section 18) and the spare-cell reserve of release 1.3 (section
+19). Each names the run record that gives its reason
 and figures, or the bench where the bench carries it.
 
 =======================================  ======================================================  ==========
@@ -768,6 +769,8 @@ ECO 1, CRC error registers (release      link monitoring needs CRC errors apart 
 1.1), section 17                         made as a patch on the released layout                  019
 speed grade 1.25 GHz (release 1.2),      base dies whose links train at 1.25 GHz, with the       runs 020
 section 18                               function and abstract of release 1.1                    to 022
+spare-cell reserve (release 1.3),        later functional fixes by a metal-only change on M1     runs 023,
+section 19                               to M7, with the function of release 1.2                 024
 =======================================  ======================================================  ==========
 
 17. ECO 1: CRC error registers
@@ -1106,3 +1109,319 @@ patched one, gives ``pll_a_clk`` 0.800 ns. The bench's PLL B period stays
 1.25 ns, so the rate switch runs at a ratio of 1.25/0.800 = 1.5625 against
 1.25/0.941 = 1.33 in release 1.1. The unchanged bench passed all twelve
 runs at 0.800 ns under the sign-off command (run 020).
+
+19. Spare-cell reserve (release 1.3)
+====================================
+
+Release 1.3 is the 1.25 GHz grade of release 1.2 with a reserve of spare
+cells. A later functional fix can then be made by a metal-only change, with
+new wires and vias on M1 to M7 between cells that are already in the base
+layers. The function is that of release 1.2, and so is the synthesized
+netlist of functional cells. The limits, the modes and the period goal are
+those of the grade (``pll_a_clk`` and ``port_clk`` at 800 ps in
+``func_a``), and the abstract is that of release 1.1 (ports, pin order, pin
+shapes and outline).
+
+The spare flops must be on the clock tree when it is built, so release 1.3
+is a new layout of the grade's netlist from the floorplan on. Releases 1.0,
+1.1 and 1.2 are still built from the same tree, and ``make signoff``
+compares each of their layouts with its checksum.
+
+19.1 Purpose and scope
+----------------------
+
+The reserve is sized for the usual metal-only fix: about 20 gates and 4
+flops within about 15 um of the logic that the fix changes, in any unit,
+and the same small change in all eight ack decoders at once. Two clusters
+of section 19.2 hold 20 gates and 4 flops, so every logic cell must have two
+clusters within reach.
+
+The clock mux, the reset synchronizers and the two-flop synchronizers are
+outside the reserve. Their cells (``u_clock_mux.*``, ``*reset_sync*`` and
+``*_sync.*``) are not counted in the reach of section 19.3.
+
+19.2 Cluster
+------------
+
+A cluster holds two scan flops, ten gates and a tie cell. The kit cells of a
+cluster are given below, with their widths. The cells are LVT
+(``_ASAP7_75t_L``) except those marked SLVT (``_ASAP7_75t_SL``) in a fast
+cluster.
+
+=============  ====================  ==========  ==============
+Role           Cell                  Width (um)  Fast cluster
+=============  ====================  ==========  ==============
+flop0, flop1   ``SDFHx1``            1.350       LVT
+nand0          ``NAND2xp5``          0.216       LVT
+nand1          ``NAND2xp5``          0.216       SLVT
+nor0           ``NOR2xp33``          0.216       LVT
+nor1           ``NOR2xp33``          0.216       SLVT
+aoi22          ``AOI22xp5``          0.324       SLVT
+oai22          ``OAI22xp5``          0.324       LVT
+xor            ``XOR2xp5``           0.486       SLVT
+inv0           ``INVx1``             0.162       LVT
+inv1           ``INVx1``             0.162       SLVT
+buf0           ``BUFx2``             0.270       LVT
+buf1           ``BUFx2``             0.270       LVT, fast only
+tie            ``TIELOx1``           0.162       LVT
+=============  ====================  ==========  ==============
+
+The flop is the design's scan flop, whose only output is QN. A fast
+cluster stands in a unit that sets the 800 ps period (the ack decoders, the
+bitmap, the window and the port registers, section 18.6). A metal-only
+change can neither swap a threshold voltage nor add a hold buffer, so half
+of the gates of a fast cluster are SLVT and it carries one more buffer
+(``buf1``) for hold, 14 cells in all. A plain cluster stands in any other
+unit, and a ring cluster is a plain cluster with its flops on ``ring_clk``.
+SLVT cells have the footprint of LVT, and all clusters have the same
+outline.
+
+A cluster takes two adjacent rows, with its flops at the west end. Its rows
+are given below (row height 0.270 um).
+
+=====  ================================================  ===============
+Row    Cells from west to east                           Width (um)
+=====  ================================================  ===============
+one    flop0, nand0, nor0, aoi22, xor, inv0, tie         2.916
+two    flop1, nand1, nor1, oai22, inv1, buf0, (buf1)     2.538 (2.808)
+=====  ================================================  ===============
+
+A cluster is therefore 2.916 x 0.540 um. Its cell area is 1.473 um2 with 13
+cells and 1.546 um2 with 14. The tie cell drives the 21 gate inputs and the
+2 D pins of a cluster, or 22 gate inputs and 2 D pins in a fast cluster.
+Cells are named ``spare_NN_ROLE``, with ``NN`` the cluster number in two
+digits, and the tie net ``spare_NN_tie_lo``. Clusters are numbered in the
+order in which they are placed.
+
+19.3 Grid and reach
+-------------------
+
+One cluster per 450 um2 gives a square pitch of sqrt(450) = 21.2 um. On an
+open square grid of that pitch no point is farther than 21.2 um from its
+second-nearest grid point, or 15.0 um (21.2/sqrt(2)) from its nearest. The
+planned reach is therefore 21.2 um to the second-nearest cluster.
+
+A square grid laid over the core does not keep that reach at the core's
+edges and corners and beside the macro columns, where grid points are lost.
+The grid is built from the placed core as follows.
+
+* Columns stand in the free spans between the macro columns. A span ends at
+  a macro with its 1.08 um halo or at a 2.0 um keep-out around each macro's
+  signal pins, both found from the database. Each span is divided into parts
+  of at most 30 um with a column in the middle of each, so that no cell is
+  more than 15 um from a column.
+* Rows run over the whole core height, with the outer rows at the core
+  edges, at most sqrt(21.2^2 - 15^2) = 15.0 um apart. A cell up to 15 um
+  from its column then has the grid points of the rows above and below it
+  within 21.2 um, at the core edges as well.
+
+On the placed core this gives 4 columns (x = 15.6, 46.7, 68.7 and 98.5 um)
+and 12 rows 13.7 um apart, or 48 points. Extra clusters are added where fixes
+are most likely, at the centroid of the registers of each of the eight ack
+decoders, of the bitmap and of the window. The ring node takes two extra
+clusters on ``ring_clk``, at the centroids of the two halves of its
+registers. A grid point within 11 um of an extra cluster is left out, since
+the extra cluster serves its cells.
+
+A reach pass then measures, for each logic cell, the distance to its
+second-nearest cluster. A ``ring_clk`` register counts ring clusters only,
+and any other cell counts all clusters. While the worst cell is farther
+than the reach less a margin of 1.0 um for later legalization (20.2 um), a
+cluster is added at that cell, up to 12 in all. Before the pass the worst
+cell was 28.5 um from its second cluster. The pass added two clusters, a
+ring cluster at the ring node's output registers by the ``ring_out`` pins
+(44.0, 2.2 um) and a port-register cluster at the west edge (2.6, 27.8 um).
+The reserve that results is given below.
+
+=========================================  ===================================
+Item                                       Value
+=========================================  ===================================
+grid points                                48
+left out beside extra clusters             7
+grid clusters                              41
+extra clusters                             12
+clusters added for reach                   2
+clusters                                   55 (26 plain, 26 fast, 3 ring)
+cells                                      741 (110 flops), 130 of them SLVT
+cell area                                  82.9 um2
+utilization at placement                   55.02% without, 55.50% with the
+                                           reserve
+second-nearest cluster, worst              19.8 um at placement
+second-nearest cluster, 95th percentile    16.6 um at placement
+=========================================  ===================================
+
+A cluster placed for a unit is counted in that unit, and any other in the
+unit that has most registers within half a pitch (10.6 um) of its point.
+The clusters by unit are given below.
+
+===============  ========  ================================
+Unit             Clusters  Kind
+===============  ========  ================================
+ack decoders     19        fast
+egress           15        plain
+ingress          10        plain
+bitmap           4         fast
+ring node        4         3 ring, 1 plain on ``port_clk``
+port registers   2         fast
+window           1         fast
+===============  ========  ================================
+
+The plan estimated about 42 clusters and 560 cells. The reserve is larger
+because the rows reach both core edges and the columns are confined to the
+spans between the macro columns, which gives 48 grid points where one per
+450 um2 over the core would give about 38. The rise in utilization of
+0.48 points stays well inside the stop at 59% (section 18.5). The plan also
+named one ring node cluster. A ring register counts ring clusters only and
+needs two within reach, so the ring node has two, and the reach pass added
+a third.
+
+19.4 Ties, clocks and chains
+----------------------------
+
+The gate inputs and flop D pins of a cluster are tied low through the
+cluster's tie cell, and its gate outputs are left open. The flops' clock
+and scan pins are used as on the functional flops, as given below.
+
+==============  ==============================================================
+Pin             Connection
+==============  ==============================================================
+``CLK``         root net of its domain before the tree is built, the output of
+                the clock mux root for ``port_clk`` and that of the ring clock
+                select for ``ring_clk``
+``SE``          the scan enable net of the nearest functional scan flop of the
+                same clock, on the ``scan_en`` tree
+``SI``, ``QN``  stitched by location with the other flops of its clock, in
+                chains 0 to 7 for ``port_clk`` and chain 8 for ``ring_clk``
+``D``           tie net ``spare_NN_tie_lo``
+==============  ==============================================================
+
+Spare flops are on ``port_clk`` everywhere except in the ring node's
+clusters, which are on ``ring_clk`` and in the ring chain. The tree builder
+balances them with the functional flops, and a later change needs no clock
+wiring. A spare flop on ``port_clk`` beside the ring node would have had to
+move to ``ring_clk`` onto a net that the tree builder had not balanced, and
+its chain link would cross into the ring tree in shift, where no hold buffer
+can be added under fixed base layers.
+
+Each port chain grows by 13 flops, to 1,092 (1,091 in chain 4), and the
+ring chain by 6, to 83. Chains are restitched by clock leaf once the tree
+stands, as in section 12.
+
+19.5 Placement in the flow
+--------------------------
+
+Release 1.3 starts from the grade's synthesized netlist itself, the same
+file that release 1.2 lays out, and the run record gives its checksum. It
+keeps the outline and macro places of the grade, from the same floorplan
+settings, and the pins of release 1.1. The reserve is placed by a stage of
+its own after global placement, given below.
+
+============  ==========================================
+Item          Value
+============  ==========================================
+stage         ``3_1_spare``
+script        ``flow/spare.tcl``
+settings      ``flow/spare_settings.tcl``
+plan          ``build/spare/reports/spare_plan.json``
+============  ==========================================
+
+The stage computes the grid from the placed core by query, creates and ties
+the clusters, and places them as fixed cells (FIRM) before the chains are
+stitched and detailed placement runs. Gates, tie cells and tie nets are
+marked do-not-touch, so that repair neither buffers nor removes them. The
+flops stay free for the tree builder and for hold repair.
+
+19.6 Check of the reserve
+-------------------------
+
+The project's own check, ``scripts/check_spares.py``, reads the placed or
+the final DEF with the stage's cluster plan. It fails on any of the
+following.
+
+* a missing or incomplete cluster
+* an untied gate input or D pin
+* a connected gate output
+* a spare flop off the tree of its clock or off the chain of its clock
+* a logic cell farther than 21.2 um from its second-nearest cluster of its
+  clock
+
+It prints the clusters and cells by unit, the SLVT count, and the worst and
+95th-percentile distance to the second-nearest cluster. ``make
+spare-check-placed`` runs it after detailed placement and ``make
+spare-check`` on the final layout. ``make spares-bad``, part of ``make
+own-checks-bad``, derives seven bad copies of the final layout and requires
+the check to refuse each. They have a cluster cell removed, an input
+untied, an output connected, a spare flop's clock moved off the tree, a
+spare flop taken off its chain, a cluster moved away, and a ring spare flop
+on the port clock.
+
+19.7 Verification
+-----------------
+
+The own checks of release 1.3 (``make spare-own-checks``) are those of the
+grade with the reserve added. They are given below.
+
+==================================  =====================================
+Check                               Layout or netlist
+==================================  =====================================
+SLVT share, reserve counted         final layout
+insertion delay and skew            final layout, by mode and corner
+mux gating                          final layout
+layout targets                      placed and final layouts
+reserve (section 19.6)              final layout
+four-state reset                    final netlist
+scan shift through each chain       final netlist
+equivalence with the RTL            final netlist
+LEF pins equal to release 1.1       abstract, by ``make handoff-spare``
+==================================  =====================================
+
+The sign-off command runs the directed testbench of section 13.1 on the RTL
+only, so its bitmap and uncorrectable runs also run on the final netlists
+of releases 1.2 and 1.3 (``make counters-netlists``).
+
+19.8 Sign-off
+-------------
+
+Release 1.3 has a sign-off configuration of its own, given below. ``make
+signoff`` signs off ``rtb``, ``rtb-eco1``, ``rtb-fast`` and ``rtb-spare``
+in one run.
+
+==================  ============================================================
+Item                Value
+==================  ============================================================
+name                ``rtb-spare``
+build folder        ``build/spare``
+design description  that of the grade, with ``pll_a_clk`` at 0.800 ns
+modes               ``func_a``, ``func_b`` and ``scan_shift``, on the grade's
+                    constraint set
+netlist             the grade's synthesized netlist
+frozen table        starts from the final DEF of release 1.1 and keeps ports,
+                    pin order, pins and outline
+inserted cells      the reserve, with ``scan_en`` held at 0, placed in the
+                    layout stage
+goal                ``period_ns`` (``pll_a_clk``) of 0.800 ns or less
+directed testbench  bitmap and uncorrectable runs, on the RTL
+==================  ============================================================
+
+The reserve is declared to the equivalence and structure checks of the
+sign-off command by an ``[[inserted]]`` table, with its reason. The command
+then compares the added cells in functional mode. If the structure check
+still reports structures of the reserve, they are listed in ``[[allow]]``
+tables, each with its reason. Only if these fail does an item stay open
+with a reason that starts with ``tool:``, and the list of points that the
+equivalence checker left unproved is its record. The results are given in
+the run record of release 1.3.
+
+19.9 Metal-only changes
+-----------------------
+
+A metal-only change can neither swap a threshold voltage, resize a cell nor
+add a buffer, and the period cannot move. Release 1.3 therefore records the
+setup slack of the worst path of each path class and of the two loops on
+one register (the window base mask and the CRC error counter, section 18.6).
+
+A later fix on this layout names the spare cells that it uses in the except
+list of its frozen table, which keeps ``base_layers``. It rewires on M1 to
+M7 only. A fix is not made metal-only if its path would have a negative
+setup slack, if it needs a hold buffer beyond ``buf1``, or if it needs a
+cell that no cluster within reach holds.
