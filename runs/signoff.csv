@@ -41,3 +41,17 @@ rtb-fast,setup_slack_ns,0.033623
 rtb-fast,synth_cells,43069
 rtb-fast,timed_endpoints,65395
 rtb-fast,wire_length_um,401786
+rtb-spare,bench_egress_flits_per_cycle,1
+rtb-spare,cell_area_um2,6827.41
+rtb-spare,core_area_um2,17041.6
+rtb-spare,die_area_um2,17618.1
+rtb-spare,excepted_endpoints,1628
+rtb-spare,exceptions,25
+rtb-spare,hold_slack_ns,0.003499
+rtb-spare,max_delays_ns,12.05
+rtb-spare,period_ns,0.8
+rtb-spare,power_mw,120.692
+rtb-spare,setup_slack_ns,0.038771
+rtb-spare,synth_cells,43069
+rtb-spare,timed_endpoints,65835
+rtb-spare,wire_length_um,403986
