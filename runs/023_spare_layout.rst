@@ -155,7 +155,7 @@ The lines below are from its log.
    XCHECK PASS rate_sel=0 at 645526
    XCHECK PASS rate_sel=1 at 811250
    SCAN PASS 1220 cycles
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0 ...
+   equivalence: EQUIVALENT (exit 0), inputs held at scan_en=0 (the checker's full verdict is in tools/logs/)
    counters bitmap on build/fast/6_final.odb: exit 0, BENCH PASS
    counters uncorrectable on build/fast/6_final.odb: exit 0, BENCH PASS
    counters bitmap on build/spare/6_final.odb: exit 0, BENCH PASS
