@@ -1,0 +1,457 @@
+..  ==========================================================================
+..  release_notes.rst
+..  Release history and sign-off runs of Thornaby-RTB
+..  ==========================================================================
+
+=============================
+Thornaby-RTB release notes
+=============================
+
+Four releases of Thornaby-RTB are built from one tree: the block at
+1.0625 GHz (release 1.0), the same block with ECO 1 (release 1.1), a
+1.25 GHz grade of release 1.1 (release 1.2), and that grade with a reserve of
+spare cells for metal-only fixes (release 1.3). These notes give the history of
+each release, the runs that signed them off, and the sources and details
+behind the table of targets and results.
+
+1. Release 1.0
+==============
+
+Release 1.0 is the block at 1.0625 GHz (941 ps). Its layout is built in
+``build/rtb`` and signed off by ``signoff/rtb.toml``, the configuration
+``rtb``. Run 017, from a clean checkout of commit b9539e1, gave
+``SIGNOFF PASS rtb: 29 passed``. Its figures were the same in runs 019 and
+022.
+
+The checksum of the final layout is kept in ``eco/release_1.0.sha256``, and
+``make release-1.0-check`` compares each rebuild with it. Release 1.0 alone
+is built by ``make own-checks``, which puts its layout, views and own checks
+in ``build/rtb``, and is signed off by ``signoff run signoff/rtb.toml``. Its
+sources, flow and constraints are those of the release.
+
+2. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, which adds the CRC error registers
+``CRC_ERROR_COUNT`` (0x0F) and ``CRC_ERROR_RX`` (0x20) of the Thornaby-RTB
+interface specification, section 6.3. They count the ack words with a bad
+CRC from each receiver. ECO 1 is made on the 1.0 database in ``build/eco1``
+and is signed off by ``signoff/rtb_eco1.toml``, the configuration
+``rtb-eco1``. The checksum of its final layout is kept in
+``eco/release_1.1.sha256``.
+
+The released RTL and bench are unchanged, and the flow still rebuilds the
+1.0 and 1.1 layouts to their checksums. The changes of ECO 1 to the RTL,
+model, vectors and bench are kept in ``eco/eco1.patch``, which make applies
+to a copy in ``build/eco1/src``.
+
+Run 019, from a clean checkout of commit 19f94e1, signed off both
+configurations and gave ``SIGNOFF PASS rtb-eco1: 30 passed``. ECO 1 changed
+release 1.0 as the table below gives, from the sign-off of both
+configurations in run 019. The bounds are those of the Thornaby-RTB
+specification, section 17.3.
+
+==========================================  ===================  ===================================
+Figure                                      Release 1.0          Release 1.1 (run 019)
+                                            (runs 017 and 019)
+==========================================  ===================  ===================================
+Cells added, removed, moved, resized                             657, 335, 0, 0 (bounds 1,184, 335,
+                                                                 0, 0)
+Nets rerouted                                                    2,538 (bound 6,968)
+Registers                                   8,709                8,741
+Synthesized cells                           41,395               42,075
+Cell area                                   6,703.8 um2          6,743.9 um2
+Routed utilization                          56.6%                56.8%
+Setup slack, ``func_a``, SS                 +83.0 ps             +34.5 ps (the new counter)
+Setup slack, ``func_b``, SS                 +310.9 ps            +333.5 ps
+Hold slack, worst (FF, ``scan_shift``)      +6.1 ps              +5.9 ps
+Power, workload, TT                         106.38 mW            106.04 mW
+Static IR drop                              1.29%                1.29%
+==========================================  ===================  ===================================
+
+The bench of ECO 1 was written with the project's style and tools
+requirements available only as a file in its working copy, and its code was
+not reviewed line by line against them.
+
+3. Release 1.2
+==============
+
+Release 1.2 is a faster grade of release 1.1 for base dies whose links
+train at 1.25 GHz (the Thornaby-RTB specification, section 18). It has the
+same function and abstract as release 1.1, with ``pll_a_clk`` and
+``port_clk`` at 800 ps in ``func_a``. It is laid out anew from synthesis on
+in ``build/fast``, with the outline and pins of release 1.1, and is signed
+off by ``signoff/rtb_fast.toml``, the configuration ``rtb-fast``.
+
+Release 1.2 builds the same patched copy as release 1.1. It has its own
+constraint set (``constraints/fast/``, with the A period set once), its own
+settings variant (``flow/fast_settings.tcl``) and its own design
+description, which ``scripts/fast_design.py`` generates with ``pll_a_clk``
+at 0.800 ns.
+
+The baseline was release 1.1 timed at 800 ps, which gave −131.6 ps with
+2,269 failing endpoints (run 020). The first layout attempt met the period
+(run 021). Synthesis at 800 ps and a new layout with the released settings
+closed every path class of the baseline. The later measures of the
+specification, section 18.6, were therefore not applied. These are a placed
+cluster of the window and bitmap, a region for the counter, SLVT beyond the
+choice of repair, and useful skew. No second attempt was made.
+
+The grade's repair keeps the released behaviour of sizing cells across the
+design for slack and area, not only on the failing cones as the
+specification, section 18.6, asks. The area stayed below that of release
+1.1.
+
+The grade's constraint set, design description, settings, mode lists and
+sign-off configuration are complete. So are the baseline and its path
+classes, the layout, its own checks, its hand-off views with the LEF pins
+compared, and its sign-off with every goal. The grade's section of the
+specification and its rows of the design review were written from
+instructions that did not carry the project's style and tools requirements,
+and were read in full against those requirements afterwards.
+
+4. Release 1.3
+==============
+
+Release 1.3 is release 1.2 with a reserve of spare cells, so that a
+functional fix found late can be made by a metal-only change (the
+Thornaby-RTB specification, section 19). It has the function, netlist,
+limits and period goal of release 1.2 and the abstract of release 1.1. It is
+a new layout of the grade's synthesized netlist in ``build/spare``, with the
+settings variant ``flow/spare_settings.tcl``, and is signed off by
+``signoff/rtb_spare.toml``, the configuration ``rtb-spare``.
+
+A layout stage after global placement (``flow/spare.tcl``) finds the macros,
+their halos and pin strips in the database, puts a grid over the placed
+core, adds clusters in the ack decoders, bitmap, window and ring node, and
+adds clusters where a logic cell still lacks two within 21.2 um. It placed
+55 clusters of 13 or 14 cells (741 cells, 130 of them SLVT, 82.9 um2) as
+fixed cells, tied their inputs low and hung their 110 flops on the root net
+of their clock, so that the tree and the scan stitch took them like the
+functional flops. The plan had estimated about 42 clusters. The difference
+comes from rows at both core edges and columns confined to the spans
+between the macro columns, which the reach at the edges needs (run 023).
+
+The layout gives +38.8 ps of setup in ``func_a`` at SS against +33.6 ps for
+release 1.2, and +3.5 ps of hold in ``scan_shift`` at FF against +5.9 ps.
+Routed utilization is 57.31%, 0.70 points above release 1.2. No path class
+and neither loop on one register has a negative slack. The tightest classes
+are the window head slot (+29.0 ps), the decoder state (+32.5 ps) and the
+decoder queues (+33.9 ps). The project's reserve check finds every logic cell within
+19.71 um of its second cluster (95th percentile 16.73 um), and every spare
+flop on its tree and chain. The equivalence and structure checks of the
+sign-off command pass with the reserve declared by ``[[inserted]]`` alone.
+
+The shortened README and the first text of these release notes were
+written from instructions that did not carry the project's style and tools
+requirements, and were read against them afterwards. The instructions for
+the specification's section 19, the review rows and the reserve check
+carried them in full.
+
+5. Sign-off of the releases
+===========================
+
+``make signoff`` on a clean checkout of commit 7f1fe6e rebuilt the four
+releases from synthesis to GDS and the hand-off views (run 024, 122 min
+11 s). It found releases 1.0, 1.1 and 1.2 equal to their checksums, passed
+the four sets of own checks and the directed bench on the final netlists of
+releases 1.2 and 1.3, and gave the verdicts below with every goal met. Its
+record and excerpt are in ``runs/``. The layout of release 1.3 and every
+generated document equal those of run 023 byte for byte, and later commits
+add records, documents and tool logs only.
+
+=======  =======================================  ======================
+Release  Verdict, run 024                         Earlier release runs
+=======  =======================================  ======================
+1.0      ``SIGNOFF PASS rtb: 29 passed``          017, 019 and 022
+1.1      ``SIGNOFF PASS rtb-eco1: 30 passed``     019 and 022
+1.2      ``SIGNOFF PASS rtb-fast: 30 passed``     022
+1.3      ``SIGNOFF PASS rtb-spare: 30 passed``    none
+=======  =======================================  ======================
+
+Run 022 (commit 44605d3, 82 min 56 s) had signed off releases 1.0 to 1.2
+in the same way, with the grade's layout equal to that of run 021.
+
+The main bench alone leaves one mutant in each of two draws, and sees it
+only when its timing happens to expose it. In the ECO draw this is bitmap
+bit (121, 3) stuck at 0, and in the grade's control draw it is bit 2 of
+``UNCORRECTABLE_COUNT`` inverted. The directed bench
+``tests/rtb_counters_tb.sv``, an extra bench of the configurations of
+releases 1.1 to 1.3, catches both at 0.941 and 0.800 ns. The sign-off
+command counts an extra bench everywhere but in a ``--release`` run, and
+runs it on the RTL alone. ``make signoff`` therefore also runs its two runs
+on the final netlists of releases 1.2 and 1.3 (``make counters-netlists``),
+which passed in run 024.
+
+The mutants caught in each release are given below, against the bars of 26
+of 30 and 14 of 20.
+
+==========  ==============================  ==============================
+Release     Main bench alone                With the directed bench
+==========  ==============================  ==============================
+1.1         29 of 30, 20 of 20              30 of 30, 20 of 20 (run 022)
+1.2         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 022)
+1.3         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 024)
+==========  ==============================  ==============================
+
+Only the default draw of mutants was run on the new logic.
+
+6. What the sign-off command sampled or estimated
+=================================================
+
+The sign-off command says in its notes what it left out or estimated. The
+notes for releases 1.0 to 1.3 are given below.
+
+=============  ==================================================================
+Check          Note
+=============  ==================================================================
+drc            The deck ran on 39 of the die's 192 windows of 10 um, drawn by
+               seed and weighted to wired windows. The markers of the 14 rules
+               that stock blocks break too (27,853, 29,006 and 28,671) are not
+               judged. The SRAM macros are black boxes taken as their LEF pins.
+               With further seeds, 151 windows of the release 1.1 layout (run
+               019), 154 of the release 1.2 layout (runs 021 and 022) and 155
+               of the release 1.3 layout (runs 023 and 024) were checked in
+               all, with no marker. Release 1.3 has 28,858 stock markers.
+lvs            The kit has no LVS deck. Metal and vias were traced to the
+               cells' pins, and no device was extracted. The macros are black
+               boxes.
+rtl            Compared with ``scan_en`` at 0, with the scan outputs not
+               compared. It is not a full proof, because 290 of 28,231 (1.0),
+               296 of 28,327 (1.1), 236 of 28,327 (1.2) and 235 of 28,384
+               (1.3) compare points rest on 20,000 random cycles. These are the Hsiao check and
+               correction registers of egress stages 2 and 3 and the ingress
+               write data. The project's equivalence check proves each whole
+               final netlist equal to its RTL, these registers included.
+equiv          Compared with ``scan_en`` at 0, with the scan outputs not
+               compared.
+slack          Paths that touch the SRAM macro are estimates, because its
+               timing views are typical only.
+power, ir      Activity comes from a run without cell delays, so glitch power
+               is left out. The macro's power is its Liberty figure plus the
+               specified 2.0 mW, so power and IR drop are estimates. IR drop is
+               static, with ideal supplies on the 11 M9 pin shapes of each
+               rail.
+corners        One set of RC rules serves the slow and the fast corner.
+crossings      Structure only. Gray coding, pulse widths and data stability
+               are left to the bench. ``ring_node_id`` is static on its stated
+               reason, not verified. The scan inputs and ``scan_mode`` are
+               taken as 0.
+constrained    The resets, ``rate_sel`` and ``ring_node_id`` are timed by
+               ``set_max_delay`` alone.
+exceptions     Paths through three disabled arcs of the constraints are not
+               timed.
+electrical     Neither Liberty nor the constraints limit fanout.
+routing        Nets with a non-default rule were held to the LEF's spacing,
+               not to the rule's.
+coverage       37 points in constant functions, or in code that constants
+               switch off, are not counted.
+size           41,305 (1.0), 41,977 (1.1), 42,834 (1.2) and 42,834 (1.3) of
+               the 100,000 cells planned. The spare cells are added in the
+               layout and are not counted.
+=============  ==================================================================
+
+At 1.25 GHz the added 2.0 mW of each macro would scale to about 2.35 mW,
+which the drop check does not count. For the ten macros this is 3.5 mW,
+about 3% of the workload power, and it would raise the grade's drop to about
+1.5%.
+
+7. Targets and results in detail
+================================
+
+The source of each figure in the table of targets and results, and the
+details that the table leaves out, are given below. The figures of release
+1.3 come from run 024, whose layout equals that of run 023. Times are at SS
+(0.63 V, 100 C) with 5% OCV unless stated.
+
+=====================================  =================================  ============================================
+Target                                 Source                             Details
+=====================================  =================================  ============================================
+Period, ``func_a``                     sign-off goals                     941 ps is 1.0625 GHz, and 800 ps is 1.25
+                                                                          GHz. The goal ``period_ns`` at most 0.800
+                                                                          was met for releases 1.2 and 1.3.
+Setup slack, ``func_a``                sign-off slack                     TNS 0 for release 1.1.
+Setup slack, ``func_b``                sign-off slack                     At the reduced rate, 800 MHz (1.25 ns).
+Setup slack, ``scan_shift``            sign-off slack
+Hold slack                             sign-off slack                     With 8 ps of hold uncertainty.
+Throughput                             bench workload                     Release 1.2 at 800 ps.
+Ack to freed-slot credit               bench assertion, window and        Counted as the Thornaby-RTB interface
+                                       selective runs                     specification, section 10, defines it.
+SREJ to resent flit                    bench assertion, resend and
+                                       window runs
+Insertion delay                        ``scripts/measure_clocks.tcl``     From each PLL pin, at SS, on the routed
+                                                                          extraction.
+Clock skew                             ``scripts/measure_clocks.tcl``     On the routed extraction.
+Clock slew at TT                       sign-off clocks
+SLVT share                             ``scripts/check_slvt.py``
+Utilization                            sign-off placement                 A band of 3 points, with a stop at 59% for
+                                                                          release 1.2. Release 1.0 was 54.6% placed.
+Die area                               sign-off goals                     17,618 um2 (112.698 x 156.330 um) in all
+                                                                          three releases.
+Aspect ratio                           ``tests/check_layout_targets.py``  1.395 (core 110.538 x 154.170 um), with the
+                                                                          east and west edges long.
+Cell area                              sign-off placement                 Release 1.2 may add about 370 um2 over
+                                                                          release 1.1 at most.
+Power, workload, TT                    sign-off power                     An estimate.
+Static IR drop                         sign-off ir                        An estimate, 9.1 mV in release 1.1. Release
+                                                                          1.2 has 1.47% on VSS and 1.46% on VDD.
+Signal layers                          sign-off routing, layout-target    M1 to M7 for signals, M8 and M9 for power.
+                                       check
+Abstract                               sign-off frozen,                   Ports, pin order, pins and outline of
+                                       ``scripts/compare_lef_pins.py``    release 1.2 unchanged from release 1.1, with
+                                                                          the 1,515 signal and 2 supply pins of the
+                                                                          LEF equal.
+Clock gating at the mux gates          ``scripts/check_gating.tcl``       Enable setup and hold met at every corner.
+                                                                          At 800 ps the worst are a gate A enable
+                                                                          setup of 638.4 ps and hold of 43.4 ps.
+Rate switch A to B to A                bench rate run, sign-off gatesim   No loss, duplicate or runt pulse. It passes
+                                                                          on the RTL, synthesized and final netlists
+                                                                          of release 1.1.
+No unknown control output after reset  xcheck on the RTL and synthesized  None. Release 1.1 was checked on the patched
+                                       netlist                            RTL by ``make eco-own-checks``.
+Scan shift through nine chains         ``make scan-shift``                Release 1.1 has 1,081, 1,075, 1,075, 1,075,
+                                                                          1,074, 1,092, 1,084, 1,075 and 77 flops on
+                                                                          the ECO layout, and release 1.2 has 1,078 or
+                                                                          1,079 flops, and 77. All pass.
+CRC error registers                    patched bench, sign-off bench and  As the Thornaby-RTB interface specification,
+                                       gatesim                            sections 6.3 and 9, require. The bench
+                                                                          checks pass on the RTL, synthesized and
+                                                                          final netlists of release 1.1.
+ECO figures                            sign-off frozen and goals          Section 2 gives them against their bounds.
+Equivalence                            sign-off equiv and rtl, ``make     The final netlist of each release is proven
+                                       equiv-place``                      equal to its RTL.
+Mutants                                sign-off mutants                   Section 5 gives them with the directed
+                                                                          bench.
+DRC and LVS                            sign-off drc and lvs, ``make drc-  DRC runs on 39 windows in sign-off. Further
+                                       seeds``                            seeds checked 151 of 192 windows of release
+                                                                          1.1, 154 of release 1.2 and 155 of release
+                                                                          1.3.
+Size                                   sign-off size and placement        Release 1.1 has 50,435 routed cells plus
+                                                                          4,488 taps and 10 macros. Release 1.3 has
+                                                                          51,564, the 741 spare cells among them.
+Spare-cell reserve                     ``make spare-check``               Worst and 95th-percentile distance of a
+                                                                          logic cell to its second cluster, over
+                                                                          the 50,778 logic cells of the final
+                                                                          layout (specification, section 19.6).
+=====================================  =================================  ============================================
+
+8. Building and testing
+=======================
+
+The test command, which CI runs, is ``make test``. It runs the sign-off
+command's lock, design, bench, coverage and mutant checks, the flow through
+placement, equivalence of the placed netlist against the RTL, the sign-off
+command's early check on the placed design, and the check of the placed
+design against the floorplan and scan targets. It also runs the patched
+model's vector files and the ECO configuration's lock, design, bench,
+coverage and mutant checks on the patched copy. For release 1.2 it runs the
+grade's lock, design and bench at 800 ps, and its flow through placement
+with the early check and the floorplan and scan targets. For release 1.3 it
+runs the flow through placement with the spare stage, the reserve check on
+the placed layout, the early check and the floorplan and scan targets.
+
+The grade's placement takes its pins from the final layout of release 1.1,
+so CI also builds release 1.0 to its final layout and ECO 1 on it. CI leaves
+to ``make signoff`` the routed layouts' own checks, the hand-off views, the
+directed bench on netlists, the checksums, and the coverage, mutants, gate
+simulation, power and the rest of the sign-off of releases 1.2 and 1.3.
+``.ci/run`` with an empty HOME passed on a clean clone of commit db74249 in
+12 min 59 s at 8 threads (9 steps), and on a clean clone of commit 7f1fe6e
+in 20 min 53 s at 4 threads (10 steps), run beside the release run 024.
+
+The make targets are listed below. ``build/`` holds every result and is not
+committed. It may be a link to a folder elsewhere.
+
+==============================================  ===========================================================
+Target                                          What it does
+==============================================  ===========================================================
+``make bench``                                  the twelve testbench runs under the sign-off command
+``make place``                                  synthesis, floorplan, scan, power grid and placement
+``make placed_timing``                          placed timing in every mode
+``make picture``                                ``doc/layout.png`` by unit and ``runs/layout_routed.png``
+                                                from the final layout
+``make model``                                  the Murphi models of the ack protocol and the window
+                                                pipeline (outside CI)
+``make equiv-synth``, ``make equiv-place``      equivalence of the netlists against the RTL
+``make xcheck-rtl``, ``make xcheck-synth``      four-state check that no control output is unknown after
+                                                reset
+``make scan-shift``                             a pattern through each of the nine scan chains
+``make handoff``                                release 1.1: GDS, abstract, netlist, SPEF, Liberty and SDC
+                                                views, final timing reports, the ECO picture and the
+                                                hand-off tables, from the ECO layout
+``make handoff-1.0``                            the same views of release 1.0 alone, with its pictures, in
+                                                ``build/rtb``
+``make eco-src``, ``make eco-synth``,           the patched copy of the released sources, its synthesis,
+``make eco-final``                              and the ECO stages on the release 1.0 layout
+``make eco-bench``, ``make eco-mutants``,       the ECO configuration's bench, coverage and mutants on the
+``make eco-vectors``                            patched copy, and its vector files against the patched
+                                                model
+``make eco-frozen``, ``make eco-frozen-check``  the frozen table of the ECO sign-off from the patch, and
+                                                its check
+``make own-checks``, ``make eco-own-checks``    the project's own checks on the final layout of release
+                                                1.0 and of the ECO
+``make own-checks-bad``                         each own check on an input that it must refuse (eleven
+                                                cases)
+``make release-1.0-check`` to                   the rebuilt release 1.0, 1.1 and 1.2 layouts against their
+``make release-1.2-check``                      checksums
+``make fast-STAGE``                             any stage or report of the flow for release 1.2 in
+                                                ``build/fast``, such as ``fast-synth``,
+                                                ``fast-detail_place`` or ``fast-final``
+``make fast-bench``, ``make fast-early``        the grade's bench at 800 ps, and its flow through
+                                                placement with the early check and the layout targets
+``make fast-path-classes``                      release 1.1 timed against the grade's constraints, and
+                                                each stage of the grade, by path class
+``make handoff-fast``                           release 1.2: GDS, abstract (pins compared with release
+                                                1.1), netlist, SPEF, Liberty and SDC by mode, picture and
+                                                hand-off tables
+``make fast-own-checks``                        the project's own checks on the final layout of release
+                                                1.2
+``make drc-seeds``                              the DRC check on further seeds of sampled windows, and the
+                                                windows checked in all (outside CI). ``DRC_CONFIG`` and
+                                                ``DRC_OUT`` choose the release.
+``make spare-STAGE``                            any stage or report of the flow for release 1.3 in
+                                                ``build/spare``, such as ``spare-spare`` or ``spare-final``
+``make spare-early``                            release 1.3 through placement with the reserve check, the
+                                                early check and the layout targets
+``make spare-check``, ``make spares-bad``       the reserve check on the final layout, and its seven bad
+                                                cases
+``make spare-path-classes``                     slack of each path class and of the two register loops,
+                                                release 1.2 against 1.3
+``make handoff-spare``                          release 1.3: GDS, abstract (pins compared with release
+                                                1.1), netlist, SPEF, Liberty and SDC by mode, picture and
+                                                hand-off tables
+``make spare-own-checks``                       the project's own checks on the final layout of release
+                                                1.3
+``make counters-netlists``                      the directed bench on the final netlists of releases 1.2
+                                                and 1.3
+``make signoff``                                the four releases from a clean checkout to GDS, three
+                                                checksums, the four sets of own checks, the directed bench
+                                                on netlists, then the four sign-off configurations
+                                                (outside CI)
+==============================================  ===========================================================
+
+9. Layout pictures
+==================
+
+The pictures of the four releases are listed below.
+
+==========================  =======  ==========================================================
+Picture                     Release  Content
+==========================  =======  ==========================================================
+``doc/layout_spare.png``    1.3      the final layout (runs 023 and 024), cells coloured by
+                                     unit, spare clusters marked
+``doc/layout_fast.png``     1.2      the final layout (run 021, equal to that of run 022),
+                                     cells coloured by unit
+``doc/layout_eco1.png``     1.1      release 1.1 with the gates of ECO 1 marked
+``doc/layout.png``          1.0      the final layout, cells coloured by unit
+``runs/layout_routed.png``  1.0      a routed view of the final layout
+==========================  =======  ==========================================================
+
+The picture of release 1.2 shows the ten macros in three columns facing
+east. The standard cells are coloured by unit, with ingress to the west, the
+store's read registers and egress to the east, the ack decoders, bitmap and
+window to the south, and the port registers at the south-west. The pins are
+shown by edge, with the fabric on the west edge, ack and egress on the east,
+clocks, resets and ring at the south, and scan at the north. Logic cells
+that synthesis left without a unit name take the unit of most of their
+neighbours, so the colouring at the borders between units is approximate.
