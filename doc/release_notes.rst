@@ -356,8 +356,10 @@ to ``make signoff`` the routed layouts' own checks, the hand-off views, the
 directed bench on netlists, the checksums, and the coverage, mutants, gate
 simulation, power and the rest of the sign-off of releases 1.2 and 1.3.
 ``.ci/run`` with an empty HOME passed on a clean clone of commit db74249 in
-12 min 59 s at 8 threads (9 steps), and on a clean clone of commit 7f1fe6e
-in 20 min 53 s at 4 threads (10 steps), run beside the release run 024.
+12 min 59 s at 8 threads (9 steps). With release 1.3 it passed on a clean
+clone of commit 7f1fe6e in 20 min 53 s at 4 threads (10 steps), run beside
+the release run 024, and on a clean clone of commit ae5ab3d in 17 min 9 s at
+8 threads (10 steps).
 
 The make targets are listed below. ``build/`` holds every result and is not
 committed. It may be a link to a folder elsewhere.
