@@ -337,7 +337,7 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check
+.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check release-1.3-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
@@ -353,6 +353,9 @@ release-1.1-check: $(ECO_DIR)/6_final.def
 release-1.2-check: $(FAST_DIR)/6_final.def
 	sha256sum -c eco/release_1.2.sha256
 
+release-1.3-check: $(SPARE_DIR)/6_final.def
+	sha256sum -c eco/release_1.3.sha256
+
 signoff:
 	rm -rf build/*
 	$(MAKE) own-checks
@@ -365,6 +368,7 @@ signoff:
 	$(MAKE) release-1.2-check
 	signoff run $(FAST_CONFIG) -j $(THREADS)
 	$(MAKE) spare-own-checks counters-netlists
+	$(MAKE) release-1.3-check
 	signoff run $(SPARE_CONFIG) -j $(THREADS)
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,10 @@ File                       Content
                            written by ``sha256sum`` from the layout of run 022 (b8a570e3),
                            which equals that of run 021; ``make release-1.2-check`` compares
                            each rebuild with it
+``release_1.3.sha256``     the checksum of the release 1.3 layout (``build/spare/6_final.def``),
+                           written by ``sha256sum`` from the layout of run 024 (3013fd0d),
+                           which equals that of run 023; ``make release-1.3-check`` compares
+                           each rebuild with it
 =========================  =================================================================
 
 The ECO's stages, its sign-off configuration and its records are described

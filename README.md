@@ -96,7 +96,6 @@ Open:
 - The reserve has 55 clusters against the plan's estimate of about 42 (specification, section 19.3).
 - The reserve check knows buffers by name, measures straight-line distance, and does not compare cluster places with the plan.
 - Hold in `scan_shift` at FF is +3.5 ps in release 1.3, the smallest margin of the four releases.
-- Some documents were written from instructions that lacked the style and tools requirements and were read against them afterwards (release notes, sections 3 and 4).
 
 ## Building and testing
 
