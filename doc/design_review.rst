@@ -464,3 +464,59 @@ are a separate list.
        ``tool:`` item is left only if they fail, with the list of unproved
        points as its record.
      - sign-off equiv, rtl and structure of ``rtb-spare`` (run 024)
+
+6. Review of the metal-only change
+==================================
+
+The plan of release 1.4, which accepts the REJ word by a metal-only change
+on the layout of release 1.3, was reviewed by reading. It was checked
+against the requirements, the rest of the plan, the limits and the
+documents, RTL, models and records of the released design. The review
+found that adding code 10 to the cumulative type and taking SREJ as code 1x
+gives both parts of a REJ with the window checks, clear mask and queue push
+unchanged, that latency stays at 6 and 9 cycles, that scan shift and the
+rate switch are unaffected, and that two spare gates per decoder suffice.
+Two faults were shown with a failing case, and the plan was fixed. The
+Thornaby-RTB specification, section 20, carries every fix, and the
+interface specification, section 4.6, carries the receiver duty. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Unchanged wiring was promised without a method or a check. An
+       incremental route on the database of release 1.3 rips up and moves
+       neighbours and clock trunks (ECO 1 connected 1,742 nets and
+       rerouted 2,538), and marking the existing wires as fixed does not
+       stop it. Hold in ``scan_shift`` at FF is +3.5 ps, and a metal-only
+       change can add no hold buffer. The frozen items ``base_layers`` and
+       ``clock_tree`` compare cells and sinks, not wires, so no check would
+       see the change.
+     - high
+     - The changed nets are routed alone in a scratch session opened from
+       the DEF of release 1.3, with every unchanged net made special with
+       its shapes, and their wiring is spliced into the patched DEF. A goal
+       bounds ``nets_rerouted`` at the number of nets that the patch
+       connects.
+     - ``nets_rerouted`` of the frozen check in ``rtb-eco2``, and hold of
+       every mode at FF against release 1.3 (run record of release 1.4)
+   * - E2
+     - The rule did not give the whole HDLC meaning of REJ, and the plan
+       said that later flits come back by SREJ, which a go-back-N receiver
+       never sends. Such a receiver recovers by the timer only, one flit per
+       ``RETX_TIMEOUT`` once the window is full. For a gap at full rate
+       this takes about 120 x 1,024 cycles (about 98 us at 1.25 GHz),
+       against about 121 x 1,024 cycles in release 1.3.
+     - medium
+     - The motivation is stated for selective-repeat receivers. A receiver
+       that sends REJ must keep later flits and ask for each other missing
+       flit by SREJ, and go-back-N receivers are listed as unsupported.
+     - the go-back-N run of the REJ testbench, with its recovery time
+       (run record of release 1.4)

@@ -197,7 +197,12 @@ Word                            Outcome
 ==============================  ==========================================================
 bad CRC                         discarded
 frame type other than 01        discarded
-REJ                             discarded (go-back-N is not part of this link)
+REJ                             up to release 1.3, discarded (go-back-N is not part of
+                                this link). From release 1.4 on, taken as two parts. The
+                                acknowledge part is checked and applied as a cumulative
+                                RR and the resend part as an SREJ, both with N(R). The
+                                word is accepted when either part is valid, otherwise
+                                discarded.
 RR or RNR, S = 0                cumulative: valid when off(P(r)) <= off(N(R)) <= off(send);
                                 flits from P(r) up to N(R) - 1 are acknowledged by r and
                                 P(r) becomes N(R); otherwise discarded
@@ -208,13 +213,17 @@ SREJ                            valid when off(N(R)) < off(send); one resend of 
 ==============================  ==========================================================
 
 An accepted RNR sets receiver r not-ready. An accepted RR, cumulative or
-selective, clears it. The S bit is ignored with RNR and SREJ.
+selective, clears it. The S bit is ignored with RNR, REJ and SREJ. A REJ
+with N(R) at the send pointer has no valid resend part and is a plain
+cumulative acknowledge. A REJ with N(R) from the base up to P(r) - 1 has a
+valid resend part alone, so it is accepted and not counted, and its queue
+entry is dropped at issue (section 4.5).
 
 A word is checked against the window of the cycle before it is decoded. A
 selective acknowledge, SREJ or cumulative word that names a flit freed in
 the two cycles before may therefore be taken, with no effect beyond P(r) and
-the not-ready state, instead of being discarded and counted. Either outcome
-is correct there.
+the not-ready state, instead of being discarded and counted. The parts of a
+REJ are checked in the same way. Either outcome is correct there.
 
 4.4 Receiver not ready
 ----------------------
@@ -222,19 +231,22 @@ is correct there.
 While any enabled receiver is not-ready, no new flit is sent, and resends
 continue. Not-ready ends with an accepted RR from that receiver, when the
 receiver is disabled, or when no word from it has been accepted for
-``RNR_TIMEOUT`` cycles (0 disables the timeout).
+``RNR_TIMEOUT`` cycles (0 disables the timeout). From release 1.4 on it also
+ends with a REJ from that receiver whose acknowledge part is valid.
 
 4.5 Resend queue
 ----------------
 
 Each receiver has a resend queue of 8 entries, each holding the slot and the
 sequence number. An SREJ that finds the queue full is dropped and counted in
-``QUEUE_DROP_COUNT``. An entry issues only if its sequence number still lies
-in the sent window and receiver r has not yet acknowledged that flit;
-otherwise it is dropped at issue. A slot freed and written again is never
-resent in place of its old occupant. The queues of the eight receivers are
-served round robin, so no receiver's queued resend waits while another
-receiver keeps requesting.
+``QUEUE_DROP_COUNT``. From release 1.4 on, the resend part of a REJ is
+queued as an SREJ is, with the same drop and count on a full queue, and it
+meets other requests as an SREJ does (section 9). An entry issues only if
+its sequence number still lies in the sent window and receiver r has not
+yet acknowledged that flit; otherwise it is dropped at issue. A slot freed
+and written again is never resent in place of its old occupant. The queues
+of the eight receivers are served round robin, so no receiver's queued
+resend waits while another receiver keeps requesting.
 
 4.6 Duties of a receiver
 ------------------------
@@ -253,9 +265,18 @@ must:
   below it;
 - accept a poisoned flit by its sequence number (section 3.2);
 - answer every duplicate flit (``eg_resend`` at 1 for a number it holds) with
-  its current cumulative N(R), in an RR, or in an RNR while it is not ready.
+  its current cumulative N(R), in an RR, or in an RNR while it is not ready;
+- from release 1.4 on, keep the later flits that it holds when it sends REJ,
+  and ask for each other missing flit by SREJ, because a REJ asks for the
+  flit at N(R) alone.
 
-The last duty lets the retransmission timer recover a lost acknowledge.
+The duty to answer duplicates lets the retransmission timer recover a lost
+acknowledge.
+
+Go-back-N receivers, which drop every flit after a gap, are not supported.
+Such a receiver gets the later flits back only from the retransmission
+timer, one flit per ``RETX_TIMEOUT`` once the window is full. The
+Thornaby-RTB specification, section 20.5, gives the recovery time.
 
 5. Retention window
 ===================
@@ -368,7 +389,8 @@ Address    Name                       Type  Reset     Function
 0x0A       ``CORRECTED_COUNT``        CNT   0         flits corrected at egress
 0x0B       ``UNCORRECTABLE_COUNT``    CNT   0         flits sent poisoned
 0x0C       ``OVERRUN_COUNT``          CNT   0         flits dropped without credit
-0x0D       ``QUEUE_DROP_COUNT``       CNT   0         SREJ dropped on a full queue, all receivers
+0x0D       ``QUEUE_DROP_COUNT``       CNT   0         SREJ dropped on a full queue, all receivers,
+                                                      and from release 1.4 on REJ resend parts
 0x0E       ``RETX_COUNT``             CNT   0         flits resent by the timer
 0x0F       ``CRC_ERROR_COUNT``        CNT   0         words with a bad CRC from enabled receivers;
                                                       every such word counts, up to eight in one cycle
@@ -515,3 +537,6 @@ ack to freed-slot credit             6          7
 SREJ to resent flit on egress        9          11
 ``fab_valid`` to ``eg_valid``        9          --
 ===================================  =========  ==========
+
+From release 1.4 on, the resend part of a REJ takes the SREJ path and its
+acknowledge part the ack path, with the same latencies and bounds.

@@ -144,10 +144,12 @@ E0 and never read from the store, so a stored error cannot change it.
 
 Each receiver returns 16-bit HDLC supervisory fields with a CRC-16, one word
 a cycle at most. RR and RNR acknowledge every flit below N(R), RR with the S
-bit acknowledges N(R) alone, and SREJ asks for one resend of N(R). REJ,
-other frame types, bad CRCs and words outside the window are discarded and
-counted. The exact rules, the order of the checks and the receiver duties are
-in the Thornaby-RTB interface specification, section 4.
+bit acknowledges N(R) alone, and SREJ asks for one resend of N(R). Other
+frame types, bad CRCs and words outside the window are discarded and
+counted. Releases 1.0 to 1.3 discard and count REJ as well, and from release
+1.4 on a REJ is taken as a cumulative acknowledge and an SREJ of N(R)
+(section 20). The exact rules, the order of the checks and the receiver
+duties are in the Thornaby-RTB interface specification, section 4.
 
 Each receiver has a resend queue of 8 entries, each holding the slot and the
 sequence number. An entry is checked at issue against the sent window and the
@@ -1420,8 +1422,293 @@ add a buffer, and the period cannot move. Release 1.3 therefore records the
 setup slack of the worst path of each path class and of the two loops on
 one register (the window base mask and the CRC error counter, section 18.6).
 
-A later fix on this layout names the spare cells that it uses in the except
-list of its frozen table, which keeps ``base_layers``. It rewires on M1 to
-M7 only. A fix is not made metal-only if its path would have a negative
+A later fix on this layout rewires on M1 to M7 only, and its frozen table
+keeps ``base_layers``. That item compares the cells and their places, which
+a metal-only change keeps, so the spare cells that the fix uses need no
+except list. A fix is not made metal-only if its path would have a negative
 setup slack, if it needs a hold buffer beyond ``buf1``, or if it needs a
 cell that no cluster within reach holds.
+
+20. REJ accepted, metal-only change (release 1.4)
+=================================================
+
+Release 1.4 is release 1.3 with one functional change. A REJ word, which
+releases 1.0 to 1.3 discard and count, is taken as a cumulative acknowledge
+and a request for one resend of N(R). The change is made on the routed
+layout of release 1.3 as a metal-only change.
+
+20.1 Purpose and scope
+----------------------
+
+The change lets a receiver acknowledge up to its first gap and ask for the
+flit at the gap in one word. It is made by new wires and vias on M1 to M7
+between cells that already stand in the layout of release 1.3, spare cells
+of the reserve among them. No cell is added, removed, moved, resized or
+swapped to another threshold voltage, and the fill is unchanged. The clock
+tree, ports, pins and outline are those of release 1.3, so the abstract is
+still that of release 1.1. The limits, the grade's constraint set and modes
+and the period goal of 0.800 ns are those of release 1.3, with
+``pll_a_clk`` and ``port_clk`` at 800 ps in ``func_a``.
+
+Releases 1.0 to 1.3 are still built from the same tree, and ``make
+signoff`` compares each of their layouts with its checksum.
+
+20.2 REJ rule
+-------------
+
+The HDLC definition gives REJ N(R) two meanings. Every frame below N(R) has
+been received, and the sender is to send again from N(R). The receivers of
+this link are selective-repeat receivers, which keep later flits and cover
+their selective acknowledges with their cumulative N(R). For them a REJ
+means the acknowledge below the first gap and a request for the flit at the
+gap, which takes two words (RR and SREJ) in releases 1.0 to 1.3. A receiver
+that sends REJ for its first gap to release 1.3 loses both its acknowledge
+and its request, and the flit at the gap waits for the retransmission timer
+(1,024 cycles at reset).
+
+From release 1.4 on, a REJ word from an enabled receiver r with a good CRC
+and frame type 01 is taken as the two parts given below. Each part is
+checked against the same window as every other word, with the offsets of
+the Thornaby-RTB interface specification, section 4.2.
+
+===========  =====================================  ==========================================
+Part         Valid when                             Effect
+===========  =====================================  ==========================================
+acknowledge  off(P(r)) <= off(N(R)) <= off(send)    flits from P(r) up to N(R) - 1 are
+                                                    acknowledged by r, P(r) becomes N(R), and
+                                                    not-ready of r is cleared, as for a
+                                                    cumulative RR
+resend       off(N(R)) < off(send)                  one resend of flit N(R) is queued for r,
+                                                    as for an SREJ
+===========  =====================================  ==========================================
+
+The word is accepted when either part is valid, and it is discarded and
+counted in ``DISCARD_COUNT(r)`` only when neither is. The S bit (word bit
+15) is ignored with REJ. With N(R) at the send pointer the resend part is
+not valid, so the REJ is a plain cumulative acknowledge. There is still no
+go-back-N, and the send pointer never moves back. Words from a disabled
+receiver and words during a port reset are ignored, as before.
+
+20.3 Edge cases
+---------------
+
+The outcome of each part and of the counters at the edges of the rule is
+given below. Every case is a REJ word from an enabled receiver with a good
+CRC and frame type 01 unless it states otherwise.
+
+=========================  ====================  ==========================  ==========================
+Case                       Acknowledge part      Resend part                 Counters
+=========================  ====================  ==========================  ==========================
+N(R) at P(r)               valid, no flit        valid while                 none
+                           acknowledged          off(P(r)) < off(send), and
+                                                 flit P(r) is queued
+N(R) at the send pointer   valid, every sent     not valid                   none
+                           flit acknowledged
+N(R) behind P(r), not      not valid             valid, queued, then         none, the word is accepted
+behind the base                                  dropped at issue because r
+                                                 has acknowledged the flit
+N(R) beyond the send       not valid             not valid                   ``DISCARD_COUNT(r)``
+pointer or behind the
+base
+full resend queue          taken when valid      dropped when valid          ``QUEUE_DROP_COUNT``, not
+                                                                             ``DISCARD_COUNT(r)``
+receiver not ready         taken when valid,     queued when valid, and      none
+                           and not-ready is      sent during not-ready
+                           cleared
+disabled receiver          ignored               ignored                     none
+during a port reset        ignored               ignored                     none
+bad CRC                    not taken             not taken                   ``DISCARD_COUNT(r)``, and
+                                                                             from release 1.1 on
+                                                                             ``CRC_ERROR_COUNT`` and
+                                                                             bit r of ``CRC_ERROR_RX``
+S bit set                  as with S clear       as with S clear             as with S clear
+=========================  ====================  ==========================  ==========================
+
+20.4 Latency
+------------
+
+The two parts use the existing paths of section 6.1. The resend part is
+pushed into the queue as an SREJ is, so a REJ gives its resent flit in 9
+cycles without contention and must meet the SREJ bound of 11 cycles. The
+acknowledge part gives the clear masks of a cumulative RR, so its
+freed-slot credit leaves in 6 cycles against the bound of 7.
+
+20.5 Receiver duty
+------------------
+
+A receiver that sends REJ must keep the later flits that it holds and ask
+for each other missing flit by SREJ, because a REJ asks for the flit at
+N(R) alone. The Thornaby-RTB interface specification, section 4.6, gives
+the duty.
+
+Go-back-N receivers are not supported. Such a receiver drops every flit
+after a gap and asks for none of them by SREJ, so it recovers only by the
+retransmission timer, which resends one flit per ``RETX_TIMEOUT`` once the
+window is full. For a gap at full rate the recovery takes about 120 x 1,024
+cycles at the reset value of ``RETX_TIMEOUT``, or about 98 us at 1.25 GHz.
+In releases 1.0 to 1.3, where the flit at the gap waits for the timer as
+well, it takes about 121 x 1,024 cycles. Support for such receivers would
+need the send pointer to move back, which needs a new layout.
+
+The REJ testbench measures this recovery time with a receiver that drops
+every flit after a gap. The figure is given in the run record of release
+1.4.
+
+20.6 RTL change and packaging
+-----------------------------
+
+In the ack decoder the change is one of the word-type decode. The
+cumulative type gains code 10, and the SREJ type becomes code 1x, which
+takes REJ and SREJ alike. The window checks, the clear mask, the queue push
+and the counters are unchanged. The A1 outcome in ``rtb_ack_decoder`` then
+reads as follows.
+
+::
+
+    assign take_cumulative = well_formed & (is_rnr | is_rej | (is_rr & !word[15])) & range_good;
+    assign take_selective = well_formed & selective & single_good;
+    assign take_srej = well_formed & (is_rej | is_srej) & single_good;
+
+Every accepted cumulative word other than RNR clears not-ready, so the
+acknowledge part of a REJ clears it with no further change. The selective
+clear mask is chosen by RR with the S bit alone, so the S bit of a REJ has
+no effect.
+
+As for ECO 1, the released RTL, bench and vector files stay as they are.
+The files of release 1.4 are given below.
+
+=====================  =============================================================
+Item                   Value
+=====================  =============================================================
+patch                  ``eco/eco2.patch``, the changes to the RTL, reference model,
+                       main testbench and vector files
+patched copy           ``build/eco2/src``, the released files with ``eco/eco1.patch``
+                       and then ``eco/eco2.patch`` applied by make
+REJ testbench          ``tests/rtb_rej_tb.sv``, a directed testbench of the same top
+                       beside the counters testbench
+resynthesized netlist  ``build/eco2/1_synth.v``, the patched RTL synthesized at the
+                       grade's period with the grade's constraint set, its operators
+                       built as in the grade's synthesis
+=====================  =============================================================
+
+The REJ testbench must drive the cases of section 20.3 and the go-back-N
+receiver of section 20.5 on the patched copy. The resynthesized netlist is
+the reference of the sign-off equivalence check of section 20.10. It is not
+laid out. Synthesis builds its operators as the grade's synthesis recorded
+them, so that the netlist keeps the grade's structure away from the change
+and can be proved against the layout of release 1.3.
+
+20.7 Metal-only patch
+---------------------
+
+No tool computes a functional patch, so the gate-level change is designed
+by hand and made by a scripted stage on the final database of release 1.3.
+For each of the eight decoders the stage finds the patch points by query,
+tracing from the decoder's word register bits 2, 3 and 15. Synthesis keeps
+register names but not gate and net names, and the eight decoders need not
+have the same gates, so the script names no gate. The stage reconnects the
+type-decode cone and takes the gates that the new function needs from the
+nearest spare clusters of that decoder, SLVT gates where the path needs
+them.
+
+The stage writes a summary of the patch points, the spare cells used by
+name and distance, and the nets changed. The gate counts are given in the
+run record of release 1.4.
+
+Before routing, the patched netlist is proved equal to the patched RTL by
+the equivalence checker, with the stage records of the resynthesis as its
+hints. The routing stage does not start without that proof.
+
+20.8 Routing of the changed nets
+--------------------------------
+
+An incremental route on the database of release 1.3 cannot keep the
+unchanged wiring, because the router rips up and moves neighbours and clock
+trunks (ECO 1 connected 1,742 nets and rerouted 2,538). Release 1.3 has
++3.5 ps of hold in ``scan_shift`` at FF, and a metal-only change can add no
+hold buffer. The changed nets are therefore routed apart, in these steps:
+
+1. A scratch session is opened from the DEF of release 1.3.
+2. Every unchanged net, the clock nets included, is made special with its
+   existing shapes.
+3. The changed nets alone are routed on M1 to M7.
+4. Their wiring is spliced into the patched DEF.
+
+An antenna on a changed net is fixed by a layer change in its route, never
+by a diode, because a diode would be a new cell.
+
+The type decode is a short branch beside the 10-bit window compares that
+set the decoder paths. Their worst slack in release 1.3 is +32.5 ps for the
+decoder state and +33.9 ps for the queues. The patch points are therefore
+chosen where the slack of release 1.3 covers one or two more gates and
+about 20 um of wire. The setup slack at SS and the hold at FF of each patch
+path are recorded before and after the change, and the hold of every mode
+at FF is compared with release 1.3. A change that cannot close as a
+metal-only change is not forced. It stays a listed miss with its figure,
+and its fix by a new layout belongs to a later release.
+
+20.9 Reserve after the change
+-----------------------------
+
+The spare cells that the patch uses leave the reserve. The reserve check of
+section 19.6 reads the patch summary, checks each cell listed there as used
+and connected as the summary gives, and checks every other spare cell as
+before. It prints what remains of the reserve per unit. A bad case for the
+patch, with a used spare cell left out of the summary or a cell of the
+summary left unconnected, must be refused as the seven of section 19.6 are.
+
+20.10 Sign-off
+--------------
+
+Release 1.4 has a sign-off configuration of its own, given below. The
+results are given in the run record of release 1.4.
+
+==================  ============================================================
+Item                Value
+==================  ============================================================
+name                ``rtb-eco2``
+configuration       ``signoff/rtb_eco2.toml``
+build folder        ``build/eco2``
+design description  ``build/eco2/design.json``, the patched one with
+                    ``pll_a_clk`` at 0.800 ns
+modes               ``func_a``, ``func_b`` and ``scan_shift``, on the grade's
+                    constraint set
+netlist             ``build/eco2/1_synth.v`` (``files.synth``)
+inserted cells      the remaining reserve, declared by ``[[inserted]]`` as in
+                    release 1.3
+frozen table        starts from ``build/spare/6_final.def`` and keeps
+                    ``base_layers``, ``clock_tree``, ports, pin order, pins and
+                    outline
+goals               ``period_ns`` (``pll_a_clk``) of 0.800 ns or less, and
+                    ``nets_rerouted`` at most the number of nets that the patch
+                    connects
+extra testbenches   counters (bitmap and uncorrectable runs) and REJ, on the RTL
+==================  ============================================================
+
+The used spare cells need no except list (section 19.9). They carry the
+patched logic and are compared with the resynthesized netlist by the
+equivalence check. The bound on ``nets_rerouted`` is taken from the patch
+summary.
+
+The own checks of the grade run on release 1.4 as given below.
+
+==================================  =====================================
+Check                               Layout or netlist
+==================================  =====================================
+SLVT share, reserve counted         final layout
+insertion delay and skew            final layout, by mode and corner
+mux gating                          final layout
+layout targets                      final layout
+reserve (section 20.9)              final layout and patch summary
+four-state reset                    final netlist
+scan shift through each chain       final netlist
+equivalence with the patched RTL    final netlist
+LEF pins equal to release 1.1       abstract, by ``make handoff-eco2``
+REJ and counters testbenches        final netlist
+==================================  =====================================
+
+``make handoff-eco2`` writes the GDS, LEF abstract, netlist, SPEF, Liberty
+per mode and SDC by mode of release 1.4. Its notes give the mask layers
+that changed, from a layer-by-layer comparison of the GDS files of releases
+1.3 and 1.4, and the number of rerouted nets from the frozen check. Only M1
+to M7 and the vias between them may differ.
