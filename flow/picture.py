@@ -69,7 +69,8 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
-    parser.add_argument("--mark", help="cells whose names start with this are drawn apart")
+    parser.add_argument("--mark", action="append", help="cells whose names start with this are drawn apart")
+    parser.add_argument("--ring-um", type=float, default=0.0, help="side of a frame drawn round each marked cell")
     parser.add_argument("--mark-name", default=MARK_NAME, help="legend entry of the marked cells")
     return parser.parse_args()
 
@@ -307,6 +308,7 @@ def main():
     macro_shapes = {name: layer(colour, 0x000000) for name, _, colour in UNITS}
 
     marked_shapes = layer(MARK_COLOUR) if arguments.mark else None
+    ring_shapes = layer(MARK_COLOUR, MARK_COLOUR, True) if arguments.mark and arguments.ring_um else None
 
     counts = defaultdict(Counter)
     for name, master, x, y, orient in design["components"]:
@@ -316,9 +318,13 @@ def main():
             raise ValueError(f"no LEF size for {master} ({name})")
         box = cell_box(sizes[master], x, y, orient, units)
         unit = assigned.get(name)
-        if arguments.mark and name.startswith(arguments.mark):
+        if arguments.mark and name.startswith(tuple(arguments.mark)):
             marked_shapes.insert(box)
             counts["marked"]["cells"] += 1
+            if ring_shapes is not None:
+                half = round(arguments.ring_um * units / 2)
+                centre = box.center()
+                ring_shapes.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
         elif unit is None:
             other_shapes.insert(box)
             counts[OTHER_NAME]["unnamed" if name in flat else "named"] += 1

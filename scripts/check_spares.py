@@ -269,9 +269,32 @@ def check_cells(layout, clusters, fault):
         fault("cluster", f"{name} is not in the plan")
 
 
-def check_cluster(layout, cluster, cells, domains, fault):
+def check_used(layout, cell, use, fault):
+    """A spare cell taken into use by a metal-only patch: every input on the
+    net that the patch summary gives, the output on its net, and that net
+    read by some other cell."""
+    for pin, net in use["inputs"].items():
+        if layout.net_of.get((cell, pin)) != net:
+            fault("used", f"{cell} {pin} is on {layout.net_of.get((cell, pin)) or 'no net'}, "
+                  f"the patch summary gives {net}")
+    for pin in layout.pins(cell, "INPUT"):
+        if pin not in use["inputs"]:
+            fault("used", f"{cell} {pin} is not in the patch summary")
+    outputs = layout.pins(cell, "OUTPUT")
+    net = layout.net_of.get((cell, outputs[0])) if outputs else None
+    if net != use["output"]:
+        fault("used", f"{cell} drives {net or 'no net'}, the patch summary gives {use['output']}")
+    elif len(layout.nets.get(net, [])) < 2:
+        fault("used", f"{cell} drives {net}, which nothing reads")
+
+
+def check_cluster(layout, cluster, cells, domains, fault, used):
     tie, tie_net = f"{cluster['name']}_tie", f"{cluster['name']}_tie_lo"
     allowed = {(tie, "L")}
+    for cell in (cell for cell in cells if cell in used):
+        check_used(layout, cell, used[cell], fault)
+        allowed |= {(cell, pin) for pin, net in used[cell]["inputs"].items() if net == tie_net}
+    cells = [cell for cell in cells if cell not in used]
     for cell in cells:
         for pin in ["D"] if "flop" in cell else layout.pins(cell, "INPUT"):
             allowed.add((cell, pin))
@@ -379,13 +402,38 @@ def check_reach(layout, clusters, reach, roots, ring_root, fault):
 # Main
 # ----------------------------------------------------------------------------
 
+def read_used(path):
+    """Spare cells that a metal-only patch uses, from its summary."""
+    if path is None:
+        return {}
+    try:
+        summary = json.loads(Path(path).read_text())
+        used = {}
+        for use in summary["spare_cells"]:
+            if use["cell"] in used:
+                raise ValueError(f"{use['cell']} is listed twice")
+            used[use["cell"]] = {"inputs": dict(use["inputs"]), "output": str(use["output"])}
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise CannotRun(f"patch summary {path}: {error}")
+    if not used:
+        raise CannotRun(f"patch summary {path} lists no spare cell")
+    return used
+
+
 def run(args, fault):
-    for path in [args.def_file, args.plan, *args.lef]:
+    for path in [args.def_file, args.plan, *args.lef] + ([args.used] if args.used else []):
         if not Path(path).is_file():
             raise CannotRun(f"{path} does not exist")
     reach, clusters = read_plan(args.plan)
+    used = read_used(args.used)
     layout = Layout(args.def_file, read_lef(args.lef))
     check_cells(layout, clusters, fault)
+    planned = {f"{cluster['name']}_{role}" for cluster in clusters for role in cluster["cells"]}
+    for cell in sorted(set(used) - planned):
+        fault("used", f"{cell} of the patch summary is not a spare cell of the plan")
+    for cell in sorted(set(used) & planned):
+        if "flop" in cell or cell.endswith("_tie"):
+            fault("used", f"{cell} of the patch summary is a flop or tie cell, which no patch takes")
     roots, domains = clock_roots(layout)
 
     flops = []
@@ -395,7 +443,7 @@ def run(args, fault):
         if not cells:
             continue
         cells = [cell for cell in cells if not cell.endswith("_tie")]
-        check_cluster(layout, cluster, cells, domains, fault)
+        check_cluster(layout, cluster, cells, domains, fault, used)
         flops += [(cell, cluster["clock"]) for cell in cells if "flop" in cell]
     on_chain, ring_chain = check_chains(layout, flops, fault)
     distances = check_reach(layout, clusters, reach, roots, domains["ring_clk"], fault)
@@ -403,13 +451,18 @@ def run(args, fault):
     # Summary
     units = defaultdict(Counter)
     for cluster in clusters:
-        units[cluster["unit"]].update(clusters=1, cells=sum(
-            f"{cluster['name']}_{role}" in layout.components for role in cluster["cells"]))
-    print(f"{'Unit':<12} {'Clusters':>8} {'Cells':>6}")
+        names = [f"{cluster['name']}_{role}" for role in cluster["cells"]]
+        present = [name for name in names if name in layout.components]
+        taken = [name for name in present if name in used]
+        units[cluster["unit"]].update(clusters=1, cells=len(present), used=len(taken),
+                                      left=len(present) - len(taken))
+    print(f"{'Unit':<12} {'Clusters':>8} {'Cells':>6} {'Used':>5} {'Left':>5}")
     for unit, count in sorted(units.items()):
-        print(f"{unit:<12} {count['clusters']:>8} {count['cells']:>6}")
-    spares = [layout.master(name) for name in layout.components if SPARE.match(name)]
-    print(f"reserve: {len(spares)} cells, {sum(m.endswith(SLVT) for m in spares)} SLVT")
+        print(f"{unit:<12} {count['clusters']:>8} {count['cells']:>6} {count['used']:>5} {count['left']:>5}")
+    spares = [name for name in layout.components if SPARE.match(name)]
+    left = [layout.master(name) for name in spares if name not in used]
+    print(f"reserve: {len(spares)} cells, {len(used)} used by the patch, {len(left)} left, "
+          f"{sum(m.endswith(SLVT) for m in left)} of them SLVT")
     print(f"clock roots: port_clk {domains['port_clk']}, ring_clk {domains['ring_clk']}")
     worst, worst_cell = distances[-1]
     print(f"second cluster over {len(distances)} logic cells: worst {worst:.2f} um ({worst_cell}), "
@@ -417,7 +470,8 @@ def run(args, fault):
     print(f"{'Flop':<16} {'Clock':<9} {'Chain':>5}   (ring node chain {ring_chain})")
     for flop, clock in flops:
         print(f"{flop:<16} {clock:<9} {','.join(map(str, on_chain.get(flop, []))) or '-':>5}")
-    return f"{len(clusters)} clusters, {len(spares)} cells, second cluster within {worst:.2f} um"
+    taken = f", {len(used)} used" if used else ""
+    return f"{len(clusters)} clusters, {len(spares)} cells{taken}, second cluster within {worst:.2f} um"
 
 
 def main():
@@ -425,6 +479,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True, help="spare_plan.json")
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeatable")
+    parser.add_argument("--used", help="summary of a metal-only patch that lists the spare cells it uses")
     args = parser.parse_args()
 
     faults = []

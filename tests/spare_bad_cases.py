@@ -6,6 +6,7 @@
 
 import argparse
 import fnmatch
+import json
 import math
 import re
 import subprocess
@@ -171,13 +172,38 @@ def build_cases(layout, clusters, reach, die_width):
             ("ring_on_port_clock", "clock", ring_on_port_clock)]
 
 
+# Cases of a metal-only patch: a used spare cell left out of the summary
+# (the layout as it is), and a cell of the summary whose output is cut.
+def patch_cases(layout, used_path, out):
+    summary = json.loads(Path(used_path).read_text())
+    first = summary["spare_cells"][0]
+    shortened = dict(summary, spare_cells=summary["spare_cells"][1:])
+    shortened_path = out / "used_not_listed.json"
+    out.mkdir(parents=True, exist_ok=True)
+    shortened_path.write_text(json.dumps(shortened, indent=2))
+
+    def unchanged(edit):
+        pass
+
+    def output_cut(edit):
+        cell = first["cell"]
+        pin = layout.pins(cell, "OUTPUT")[0]
+        edit.remove(layout.net_of[(cell, pin)], cell, pin)
+
+    return [("used_not_listed", "tie", unchanged, shortened_path),
+            ("used_output_cut", "used", output_cut, None)]
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-def check(def_path, args):
+def check(def_path, args, used=None):
     command = [sys.executable, str(SCRIPTS / "check_spares.py"), "--def", str(def_path), "--plan", args.plan]
     command += [word for lef in args.lef for word in ("--lef", lef)]
+    used = used or args.used
+    if used:
+        command += ["--used", str(used)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout.splitlines() or [result.stderr.strip()]
 
@@ -188,6 +214,7 @@ def main():
     parser.add_argument("--plan", required=True, help="spare_plan.json")
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeatable")
     parser.add_argument("--out", type=Path, required=True, help="directory for the mutated DEFs")
+    parser.add_argument("--used", help="summary of the metal-only patch that the layout carries")
     args = parser.parse_args()
 
     code, lines = check(args.def_file, args)
@@ -202,13 +229,17 @@ def main():
     die_width = (int(die.group(2)) - int(die.group(1))) / layout.units
     args.out.mkdir(parents=True, exist_ok=True)
 
+    cases = [(name, kind, mutate, None) for name, kind, mutate in build_cases(layout, clusters, reach, die_width)]
+    if args.used:
+        cases += patch_cases(layout, args.used, args.out)
+
     failed = 0
-    for name, kind, mutate in build_cases(layout, clusters, reach, die_width):
+    for name, kind, mutate, used in cases:
         edit = Edit(base)
         mutate(edit)
         path = args.out / f"{name}.def"
         edit.write(path)
-        code, lines = check(path, args)
+        code, lines = check(path, args, used)
         refusals = [line for line in lines if line.startswith(f"check_spares: FAIL {kind} ")]
         if code == 1 and refusals:
             print(f"spare bad case {name}: refused, {refusals[0]}")
