@@ -1712,3 +1712,35 @@ per mode and SDC by mode of release 1.4. Its notes give the mask layers
 that changed, from a layer-by-layer comparison of the GDS files of releases
 1.3 and 1.4, and the number of rerouted nets from the frozen check. Only M1
 to M7 and the vias between them may differ.
+
+20.11 Protocol models
+---------------------
+
+Both protocol models took REJ before the RTL patch was written. The message
+model sends REJ for a receiver's first gap and takes its two parts against
+the window. The pipeline model decodes REJ in A1 as a cumulative and a
+resend word at once and checks the clear mask, P(r) and the queue request
+at the same edge. Neither found a counterexample in the rule. Their figures
+are given below.
+
+=====================  ==========  ==========  =====================================================
+Model                  States      Time        REJ checks
+=====================  ==========  ==========  =====================================================
+ack messages           1,387,825   63 s        no flit cleared that its receiver lacks, resends only
+                                               of held flits, no REJ of a correct receiver discarded
+window pipeline        14,715,641  167 s       clear mask, P(r) and queue request of each REJ at one
+                                               edge, both parts and the acknowledge part alone reached
+=====================  ==========  ==========  =====================================================
+
+The models fix four decisions. A REJ clears not-ready only through its
+acknowledge part, so a receiver that is not ready asks for a missing flit
+by SREJ. A receiver sends REJ only with N(R) at its first gap while it holds
+a later flit, and may repeat it while the gap lasts. A receiver that holds a
+flit beyond ``FIRST_SEQ(r)`` may send RR with S set, SREJ or REJ before it
+has taken ``FIRST_SEQ(r)``. Both parts are checked against the window of the
+A1 cycle before either is applied. A correct receiver's REJ always passes
+the window checks, so the models cannot show a fault in them. The REJ
+testbench covers those cases (N(R) beyond the send pointer, behind the base,
+and behind P(r) inside the sent window) and the acknowledge part alone in
+the first cycle after a port reset. The README beside the models gives the
+planted faults and what each model leaves out.

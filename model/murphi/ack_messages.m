@@ -19,6 +19,9 @@ const
   RETX_TIMER  : true;
   RNR_TIMER   : true;
 
+  -- receiver choice that answers with REJ V(R)
+  REJ_CHOICE  : SLOTS;
+
 type
   slot_t     : 0 .. SLOTS - 1;
   seq_t      : 0 .. SEQS - 1;
@@ -27,7 +30,7 @@ type
   choice_t   : 0 .. SLOTS;
   distance_t : -SEQS .. SEQS;
 
-  code_t : enum { RR, RR_SELECT, RNR, SREJ, BAD };
+  code_t : enum { RR, RR_SELECT, RNR, REJ, SREJ, BAD };
 
   flit_t : record
     seq    : seq_t;
@@ -273,9 +276,11 @@ begin
   end;
 end;
 
-procedure answer_cumulative(r : receiver_t);
+procedure answer_cumulative(r : receiver_t; choice : choice_t);
 begin
-  if receiver[r].ready then
+  if choice = REJ_CHOICE then
+    put_word(r, REJ, receiver[r].expect);
+  elsif receiver[r].ready then
     put_word(r, RR, receiver[r].expect);
   else
     put_word(r, RNR, receiver[r].expect);
@@ -390,22 +395,53 @@ end;
 -- Word handling
 -- ----------------------------------------------------------------------------
 
+function range_good(r : receiver_t; nr : seq_t) : boolean;
+begin
+  return offset(pointer[r]) <= offset(nr) & offset(nr) <= offset(send_seq);
+end;
+
+-- A cumulative part may only cover flits that the receiver has taken or
+-- holds, whatever word carries it.
+procedure acknowledge_to(r : receiver_t; nr : seq_t);
+var
+  x : seq_t;
+begin
+  x := pointer[r];
+  while x != nr do
+    if owes(r, x) & !holds(r, x) then
+      error "cumulative part covers a flit that its receiver has not received";
+    end;
+    bitmap[slot_of(x)][r] := false;
+    x := (x + 1) % SEQS;
+  end;
+  pointer[r] := nr;
+end;
+
+procedure queue_resend(r : receiver_t; nr : seq_t);
+begin
+  if !in_sent_window(nr) | isundefined(store[slot_of(nr)])
+     | store[slot_of(nr)] != nr then
+    error "resend queued for a flit that is not sent and held";
+  end;
+  if queue[r].count < QUEUE_DEPTH then
+    queue[r].entry[queue[r].count].slot := slot_of(nr);
+    queue[r].entry[queue[r].count].seq := nr;
+    queue[r].count := queue[r].count + 1;
+  end;
+end;
+
 -- words reaching here come from a correct receiver, so a discard is an error
 procedure take_word(r : receiver_t; w : word_t);
 var
-  x : seq_t;
+  cumulative : boolean;
+  resend     : boolean;
 begin
   switch w.code
   case BAD:
 
   case RR, RNR:
-    if offset(pointer[r]) <= offset(w.nr) & offset(w.nr) <= offset(send_seq) then
-      x := pointer[r];
-      while x != w.nr do
-        bitmap[slot_of(x)][r] := false;
-        x := (x + 1) % SEQS;
-      end;
-      pointer[r] := w.nr;
+    if range_good(r, w.nr) then
+      acknowledge_to(r, w.nr);
       not_ready[r] := (w.code = RNR);
     else
       error "cumulative word from a receiver discarded";
@@ -421,14 +457,26 @@ begin
 
   case SREJ:
     if in_sent_window(w.nr) then
-      if queue[r].count < QUEUE_DEPTH then
-        queue[r].entry[queue[r].count].slot := slot_of(w.nr);
-        queue[r].entry[queue[r].count].seq := w.nr;
-        queue[r].count := queue[r].count + 1;
-      end;
+      queue_resend(r, w.nr);
     else
       error "SREJ from a receiver discarded";
     end;
+
+  -- Both parts are checked against the window before either is applied.
+  case REJ:
+    cumulative := range_good(r, w.nr);
+    resend := in_sent_window(w.nr);
+    if !cumulative & !resend then
+      error "REJ from a receiver discarded";
+    end;
+    if cumulative then
+      acknowledge_to(r, w.nr);
+      not_ready[r] := false;
+    end;
+    if resend then
+      queue_resend(r, w.nr);
+    end;
+    cover "REJ takes both parts" cumulative & resend;
   end;
 
   advance();
@@ -454,7 +502,7 @@ begin
 end;
 
 -- choice 0 answers a flit taken out of order with RR S, choice k with
--- SREJ for the k-th number from V(R)
+-- SREJ for the k-th number from V(R), and REJ_CHOICE with REJ V(R)
 procedure take_flit(r : receiver_t; f : flit_t; choice : choice_t);
 var
   missing : seq_t;
@@ -466,12 +514,14 @@ begin
   switch classify(r, f.seq)
   case NEXT:
     deliver(r);
-    answer_cumulative(r);
+    answer_cumulative(r, choice);
 
   case AHEAD_NEW:
     receiver[r].held[f.seq] := true;
     if choice = 0 then
       put_word(r, RR_SELECT, f.seq);
+    elsif choice = REJ_CHOICE then
+      put_word(r, REJ, receiver[r].expect);
     else
       missing := (receiver[r].expect + choice - 1) % SEQS;
       put_word(r, SREJ, missing);
@@ -481,7 +531,7 @@ begin
     if !f.resend then
       error "new flit sent twice";
     end;
-    answer_cumulative(r);
+    answer_cumulative(r, choice);
 
   case BELOW_FIRST:
 
@@ -490,15 +540,58 @@ begin
   end;
 end;
 
+function has_gap(r : receiver_t) : boolean;
+begin
+  for x : seq_t do
+    if receiver[r].held[x] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- held flits left over once V(R) and the flits held behind it are taken
+function gap_after_next(r : receiver_t) : boolean;
+var
+  run : seq_t;
+begin
+  run := 1;
+  while receiver[r].held[(receiver[r].expect + run) % SEQS] do
+    run := run + 1;
+  end;
+  for x : seq_t do
+    if receiver[r].held[x] & distance(r, x) > run then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- REJ names the first gap, so it needs a later flit held once this one is
+-- taken. An accepted REJ clears not-ready, so a receiver that is not ready
+-- asks for a missing flit by SREJ only.
 function choice_allowed(r : receiver_t; f : flit_t; choice : choice_t) : boolean;
 var
   missing : seq_t;
+  place   : class_t;
 begin
-  if classify(r, f.seq) != AHEAD_NEW then
-    return choice = 0;
-  end;
+  place := classify(r, f.seq);
   if choice = 0 then
     return true;
+  end;
+  if choice = REJ_CHOICE then
+    switch place
+    case NEXT:
+      return receiver[r].ready & gap_after_next(r);
+    case AHEAD_NEW:
+      return receiver[r].ready;
+    case AHEAD_HELD, BEHIND:
+      return receiver[r].ready & has_gap(r);
+    end;
+    return false;
+  end;
+  if place != AHEAD_NEW then
+    return false;
   end;
   if choice > distance(r, f.seq) then
     return false;
@@ -667,7 +760,7 @@ ruleset r : receiver_t do
     pop_word(r);
   end;
 
-  -- bad CRC, other frame type and REJ are discarded alike
+  -- bad CRC and other frame types are discarded alike
   rule "corrupt ack word"
     words[r].count > 0 & words[r].item[0].code != BAD
   ==>
@@ -709,6 +802,14 @@ ruleset r : receiver_t do
   begin
     receiver[r].ready := true;
     put_word(r, RR, receiver[r].expect);
+  end;
+
+  -- a receiver with a gap may ask again at any time, as on its own timer
+  rule "receiver sends REJ"
+    enabled[r] & receiver[r].ready & has_gap(r)
+  ==>
+  begin
+    put_word(r, REJ, receiver[r].expect);
   end;
 
 end;

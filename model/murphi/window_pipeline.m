@@ -23,10 +23,10 @@ type
   count_t    : 0 .. SLOTS;
   receiver_t : 0 .. RECEIVERS - 1;
 
-  code_t : enum { RR, RR_SELECT, SREJ };
+  code_t : enum { RR, RR_SELECT, SREJ, REJ };
 
   -- 0 idle, else code * (SLOTS + 1) plus the offset of N(R) plus 1
-  input_t : 0 .. 3 * (SLOTS + 1);
+  input_t : 0 .. 4 * (SLOTS + 1);
 
   word_t : record
     valid : boolean;
@@ -140,7 +140,8 @@ begin
   switch (i - 1) / (SLOTS + 1)
   case 0: return RR;
   case 1: return RR_SELECT;
-  else    return SREJ;
+  case 2: return SREJ;
+  else    return REJ;
   end;
 end;
 
@@ -151,7 +152,8 @@ end;
 
 -- A correct receiver only names flits that have been sent, and its V(R) is
 -- never a flit it holds. One word waits in A0 at a time, so a receiver
--- sends at most every other cycle.
+-- sends at most every other cycle. REJ carries any N(R) that RR may carry,
+-- the send pointer included.
 function input_allowed(r : receiver_t; i : input_t) : boolean;
 var
   n : seq_t;
@@ -164,7 +166,7 @@ begin
   end;
   n := input_nr(i);
   switch input_code(i)
-  case RR:
+  case RR, REJ:
     return offset(issued[r]) <= offset(n) & offset(n) <= offset(send_seq)
            & !selected[r][n];
   case RR_SELECT:
@@ -372,6 +374,12 @@ var
   oldest       : seq_t;
   row_empty    : boolean;
   position     : count_t;
+  n            : seq_t;
+  range_good   : boolean;
+  single_good  : boolean;
+  take_cumulative : boolean;
+  take_selective  : boolean;
+  take_srej    : boolean;
 begin
   fabric_send := fabric_credit > 0 & offered < FLITS;
 
@@ -442,33 +450,62 @@ begin
     pointer_next[q] := pointer[q];
 
     if a0[q].valid then
-      switch a0[q].code
-      case RR:
-        if offset(pointer[q]) <= offset(a0[q].nr)
-           & offset(a0[q].nr) <= offset(send_seq) then
-          x := pointer[q];
-          while x != a0[q].nr do
-            a1_next[q].mask[slot_of(x)] := true;
-            x := (x + 1) % SEQS;
-          end;
-          pointer_next[q] := a0[q].nr;
-        else
+      n := a0[q].nr;
+      range_good := offset(pointer[q]) <= offset(n)
+                    & offset(n) <= offset(send_seq);
+      single_good := in_sent_window(n);
+      take_cumulative := (a0[q].code = RR | a0[q].code = REJ) & range_good;
+      take_selective := a0[q].code = RR_SELECT & single_good;
+      take_srej := (a0[q].code = SREJ | a0[q].code = REJ) & single_good;
+
+      if take_cumulative then
+        x := pointer[q];
+        while x != n do
+          a1_next[q].mask[slot_of(x)] := true;
+          x := (x + 1) % SEQS;
+        end;
+        pointer_next[q] := n;
+      end;
+      if take_selective then
+        a1_next[q].mask[slot_of(n)] := true;
+      end;
+      if take_srej then
+        a1_next[q].push := true;
+        a1_next[q].slot := slot_of(n);
+        a1_next[q].seq := n;
+      end;
+
+      if !(take_cumulative | take_selective | take_srej) then
+        switch a0[q].code
+        case RR:
           error "cumulative word from a correct receiver discarded";
-        end;
-      case RR_SELECT:
-        if in_sent_window(a0[q].nr) then
-          a1_next[q].mask[slot_of(a0[q].nr)] := true;
-        else
+        case RR_SELECT:
           error "selective word from a correct receiver discarded";
-        end;
-      case SREJ:
-        if in_sent_window(a0[q].nr) then
-          a1_next[q].push := true;
-          a1_next[q].slot := slot_of(a0[q].nr);
-          a1_next[q].seq := a0[q].nr;
-        else
+        case SREJ:
           error "SREJ from a correct receiver discarded";
+        case REJ:
+          error "REJ from a correct receiver discarded";
         end;
+      end;
+
+      -- REJ against its two parts, both in this A1 cycle
+      if a0[q].code = REJ then
+        for t : slot_t do
+          x := (base_seq + (t + SLOTS - base_slot) % SLOTS) % SEQS;
+          if a1_next[q].mask[t] != (range_good & offset(pointer[q]) <= offset(x)
+                                    & offset(x) < offset(n)) then
+            error "REJ clear mask differs from its cumulative part";
+          end;
+        end;
+        if range_good & pointer_next[q] != n then
+          error "P(r) after a REJ differs from its N(R)";
+        end;
+        if a1_next[q].push != single_good
+           | single_good & (a1_next[q].seq != n | a1_next[q].slot != slot_of(n)) then
+          error "REJ queue request differs from its resend part";
+        end;
+        cover "REJ takes both parts" range_good & single_good;
+        cover "REJ takes the cumulative part alone" range_good & !single_good;
       end;
     end;
   end;
@@ -568,7 +605,7 @@ begin
   for q : receiver_t do
     if pins[q] != 0 then
       switch input_code(pins[q])
-      case RR:
+      case RR, REJ:
         issued[q] := input_nr(pins[q]);
       case RR_SELECT:
         selected[q][input_nr(pins[q])] := true;
