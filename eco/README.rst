@@ -16,6 +16,9 @@ File                       Content
 ``eco1.patch``             ECO 1: the changes to the released RTL, reference model, vector
                            files, bench and design description, for ``patch -p1`` in a copy
                            of the released files (``make eco-src``)
+``eco2.patch``             release 1.4: the REJ change of the decoder, reference model, vector
+                           files, main testbench and design description, for ``patch -p1``
+                           in a copy of ECO 1's patched files (``make eco2-src``)
 ``release_1.0.sha256``     the checksum of the release 1.0 layout (``build/rtb/6_final.def``),
                            written by ``sha256sum`` from the rebuild of run 019, whose
                            generated documents equal those of run 017; ``make
@@ -39,4 +42,6 @@ in the specification, section 17, and in the run records 018 and 019.
 Release 1.2, the 1.25 GHz grade, builds the same patched copy from
 synthesis on (specification, section 18). Release 1.3 lays out the grade's
 synthesized netlist anew with a reserve of spare cells (specification,
-section 19).
+section 19). Release 1.4 applies ``eco2.patch``
+after ECO 1's and rewires release 1.3's layout by a metal-only change
+(specification, section 20).
