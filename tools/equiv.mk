@@ -22,6 +22,8 @@ EQUIV_CLOCKS  := pll_a_clk pll_b_clk ring_clk scan_clk
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 1800
 EQUIV_PLACED  ?= $(BUILD_DIR)/3_3_detail_place.odb
+# A bad case expects the check to find a difference (exit 1).
+EQUIV_EXPECT  ?= 0
 PLACED_NETLIST = $(EQUIV_ROOT)/$(basename $(notdir $(EQUIV_PLACED))).v
 
 # Libraries, as synthesis reads them, the macro last
@@ -84,7 +86,7 @@ $(PLACED_NETLIST): $(EQUIV_PLACED) tools/equiv/placed_netlist.tcl
 	    || (tail -20 $(PLACED_NETLIST:.v=.log); rm -f $@; exit 1)
 
 equiv-place: $(PLACED_NETLIST) $(EQUIV_RTL) tools/equiv/job.yaml.in
-	$(call equiv_check,place,$(PLACED_NETLIST),scan_en: 0,scan_out,0)
+	$(call equiv_check,place,$(PLACED_NETLIST),scan_en: 0,scan_out,$(EQUIV_EXPECT))
 
 # ----------------------------------------------------------------------------
 # Bad netlist

@@ -151,3 +151,23 @@ counters-netlist: $(SCAN_DIR)/placed_rvt.v tests/rtb_counters_tb.sv
 	$(foreach test,$(COUNTERS_TESTS),$(call counters_run,$(test)))
 
 .PHONY: counters-netlist
+
+# The REJ bench of release 1.4, run by run, on a layout's netlist
+REJ_TESTS ?=
+
+define rej_run
+	@mkdir -p $(SCAN_DIR)/rej-$(1)
+	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v tests/rtb_rej_tb.sv > $(SCAN_DIR)/rej-$(1)/files.f
+	@status=0; $(POPPY) -f $(SCAN_DIR)/rej-$(1)/files.f --top rtb_rej_tb -nospecify \
+	    +test=$(1) +period_ns=$(COUNTERS_PERIOD) > $(SCAN_DIR)/rej-$(1)/sim.log 2>&1 || status=$$?; \
+	    echo "rej $(1) on $(SCAN_ODB): exit $$status, $$(grep -h -m 1 'BENCH \(PASS\|FAIL\)' $(SCAN_DIR)/rej-$(1)/sim.log || echo 'no verdict')"; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(SCAN_DIR)/rej-$(1)/sim.log \
+	        || (tail -20 $(SCAN_DIR)/rej-$(1)/sim.log; exit 1)
+
+endef
+
+rej-netlist: $(SCAN_DIR)/placed_rvt.v tests/rtb_rej_tb.sv
+	@test -n "$(REJ_TESTS)" || (echo "rej-netlist: no runs named in REJ_TESTS"; exit 1)
+	$(foreach test,$(REJ_TESTS),$(call rej_run,$(test)))
+
+.PHONY: rej-netlist

@@ -55,11 +55,19 @@ set_dont_touch [get_cells -quiet -filter "ref_name =~ ICG*" *]
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Build
-synthesize -effort medium -stages $out/stages -removed $out/removed.tsv
+# A resynthesis after a small RTL change builds its operators like an
+# earlier run, so that the new netlist can be proved against that run's
+# layout (SYNTH_LIKE names that run's choices).
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium -stages $out/stages -removed $out/removed.tsv {*}$like
 
 # Results
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate -path_count 4 > $out/estimate.txt
+report_choices > $out/choices.txt
 write_register_record $out/registers.tsv
 write_netlist $netlist
