@@ -161,7 +161,7 @@ $(ECO2_PNG): $(ECO2_DIR)/6_final.def $(ECO2_DIR)/patch.tcl flow/picture.py
 	@rm -f $@
 	$(PYTHON_EXE) flow/picture.py --def $(ECO2_DIR)/6_final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $@ \
 	    $(foreach cell,$(shell python3 -c "import json; print(*[c['cell'] for c in json.load(open('$(ECO2_DIR)/reports/patch.json'))['spare_cells']])"),--mark $(cell)) \
-	    --ring-um 4 --mark-name "spare cells used by the REJ patch" > $(ECO2_DIR)/logs/picture.log 2>&1 \
+	    --ring-um 4 --mark-name "used spare cells" > $(ECO2_DIR)/logs/picture.log 2>&1 \
 	    || (tail -20 $(ECO2_DIR)/logs/picture.log; rm -f $@; exit 1)
 
 .PHONY: eco2-src eco2-vectors eco2-synth eco2-patch eco2-equiv-patch eco2-final
