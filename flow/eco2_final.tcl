@@ -16,6 +16,41 @@ source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
+# A database read from DEF lists the supply pins first, while release 1.3's
+# lists them after the signal pins, and the abstract writes its pins in that
+# order. The supply pins are made again, unchanged, so that they come last
+# and the abstract stays that of release 1.3.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set kind [$bterm getSigType]
+    set direction [$bterm getIoType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $kind
+    $bterm setIoType $direction
+    if {$special} { $bterm setSpecial }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+
 check_placement -verbose
 check_macros
 check_supply_pins
