@@ -46,6 +46,7 @@ ifeq ($(FLOW_VARIANT),)
 include tools/eco.mk
 include tools/fast.mk
 include tools/spare.mk
+include tools/eco2.mk
 endif
 
 # ----------------------------------------------------------------------------
@@ -104,8 +105,8 @@ BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
 BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
-              lef-pins-bad utilization-stop-bad spares-bad
-BAD_LINE   := check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
+              lef-pins-bad utilization-stop-bad spares-bad eco2-spares-bad eco2-goal-bad eco2-equiv-bad
+BAD_LINE   := ^eco2_goal: FAIL|^place exit=1|check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -318,6 +319,87 @@ spare-early: $(FAST_DESIGN)
 .PHONY: spare-check-placed spare-check spares-bad spare-netlist spare-own-checks counters-netlists spare-early
 
 # ----------------------------------------------------------------------------
+# Release 1.4: REJ change on release 1.3, own checks and hand-off
+# ----------------------------------------------------------------------------
+
+ECO2_OWN     := build/ownchecks/eco2
+ECO2_SUMMARY := $(ECO2_DIR)/reports/patch.json
+ECO2_SPARES  := $(SPARE_ARGS) --used $(ECO2_SUMMARY)
+REJ_TESTS    := $(shell sed -n 's/.*plusargs *= *\[\(.*\)\].*/\1/p' signoff/rtb_eco2.toml | tail -1 | tr -d '",' | sed 's/+test=//g')
+
+eco2-bench: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2-bench -j $(THREADS)
+
+eco2-mutants: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2-mutants -j $(THREADS)
+
+# Every mutant in the ack decoder, the one module that release 1.4 changes.
+# The REJ and counters benches run with the main bench under coverage and
+# mutants.
+eco2-decoder-mutants: $(ECO2_DESIGN)
+	signoff run signoff/rtb_eco2_decoder.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/eco2-decoder-mutants -j $(THREADS)
+
+# The nets_rerouted goal must be the patch's count of connected nets.
+eco2-goal-check: $(ECO2_DIR)/patch.tcl scripts/eco2_goal.py
+	python3 scripts/eco2_goal.py --config $(ECO2_CONFIG) --summary $(ECO2_SUMMARY)
+
+# The reserve with the patch's spare cells checked as used
+eco2-spare-check:
+	python3 scripts/check_spares.py --def $(ECO2_DIR)/6_final.def $(ECO2_SPARES)
+
+eco2-paths: $(ECO2_PATH_RUNS) scripts/eco2_paths.py
+	python3 scripts/eco2_paths.py --summary $(ECO2_SUMMARY) --reports $(ECO2_DIR)/reports/paths \
+	    | tee $(ECO2_DIR)/reports/patch_paths.txt
+
+eco2-own-checks: handoff-eco2
+	python3 scripts/check_slvt.py $(ECO2_DIR)/6_final.def
+	$(FAST_CHECK_ENV) CLOCK_DEF=$(ECO2_DIR)/6_final.def CLOCK_SPEF=$(ECO2_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/measure_clocks.tcl
+	$(FAST_CHECK_ENV) GATING_DEF=$(ECO2_DIR)/6_final.def GATING_SPEF=$(ECO2_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/check_gating.tcl
+	python3 tests/check_layout_targets.py --def $(ECO2_DIR)/6_final.def --settings flow/settings.tcl
+	$(MAKE) eco2-goal-check eco2-spare-check eco2-paths
+	$(MAKE) xcheck-place SCAN_ODB=$(ECO2_DIR)/6_final.odb SIM_ROOT=$(ECO2_OWN)
+	$(MAKE) scan-shift SCAN_ODB=$(ECO2_DIR)/6_final.odb SIM_ROOT=$(ECO2_OWN)
+	$(MAKE) equiv-place EQUIV_PLACED=$(ECO2_DIR)/6_final.odb EQUIV_RTL="$(ECO2_RTL)" EQUIV_HINTS=$(ECO2_DIR)/synth/stages \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-eco2-final
+
+# The directed benches on the final netlist of release 1.4
+rej-netlists:
+	$(MAKE) counters-netlist SCAN_ODB=$(ECO2_DIR)/6_final.odb SIM_ROOT=$(ECO2_OWN)
+	$(MAKE) rej-netlist SCAN_ODB=$(ECO2_DIR)/6_final.odb SIM_ROOT=$(ECO2_OWN) REJ_TESTS="$(REJ_TESTS)"
+
+# Bad cases of release 1.4's own checks: the reserve with a used spare
+# left out of the summary or cut off, a goal one net short of the patch,
+# and the unpatched netlist of release 1.3 against the patched RTL.
+eco2-spares-bad:
+	@test -f $(ECO2_DIR)/6_final.def || (echo "no layout $(ECO2_DIR)/6_final.def to derive the bad cases from"; exit 1)
+	python3 tests/spare_bad_cases.py --def $(ECO2_DIR)/6_final.def $(ECO2_SPARES) --out $(BAD_DIR)/eco2-spares
+
+eco2-goal-bad: $(ECO2_DIR)/patch.tcl scripts/eco2_goal.py
+	@mkdir -p $(BAD_DIR)
+	python3 -c "import json; s = json.load(open('$(ECO2_SUMMARY)')); s['nets_changed'].append('extra_net'); \
+	    json.dump(s, open('$(BAD_DIR)/eco2_goal_bad.json', 'w'))"
+	@if python3 scripts/eco2_goal.py --config $(ECO2_CONFIG) --summary $(BAD_DIR)/eco2_goal_bad.json \
+	        > $(BAD_DIR)/eco2_goal_bad.log 2>&1; then \
+	    echo "eco2_goal passed a goal one net short of the patch"; exit 1; fi
+	@grep "^eco2_goal: FAIL" $(BAD_DIR)/eco2_goal_bad.log
+
+eco2-equiv-bad: $(ECO2_DESIGN)
+	$(MAKE) equiv-place EQUIV_PLACED=$(ECO2_START).odb EQUIV_RTL="$(ECO2_RTL)" EQUIV_HINTS=$(ECO2_DIR)/synth/stages \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-eco2-bad EQUIV_EXPECT=1
+
+# Release 1.4's flow through the patch stage and its proof, and the reserve
+# on the patched layout, for CI
+eco2-early: $(ECO2_DESIGN)
+	$(MAKE) $(ECO2_EQUIV_OK)
+	python3 scripts/check_spares.py --def $(ECO2_DIR)/5_5_eco2_patch.def $(ECO2_SPARES)
+
+.PHONY: eco2-bench eco2-mutants eco2-decoder-mutants eco2-goal-check eco2-spare-check eco2-paths eco2-own-checks rej-netlists \
+        eco2-spares-bad eco2-goal-bad eco2-equiv-bad eco2-early
+
+# ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -370,6 +452,9 @@ signoff:
 	$(MAKE) spare-own-checks counters-netlists
 	$(MAKE) release-1.3-check
 	signoff run $(SPARE_CONFIG) -j $(THREADS)
+	$(MAKE) eco2-own-checks rej-netlists
+	signoff run $(ECO2_CONFIG) -j $(THREADS)
+	$(MAKE) own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -382,7 +467,8 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants fast-bench fast-early spare-early
+CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants eco2-vectors eco2-decoder-mutants \
+            fast-early spare-early
 
 ci:
 	@passed=0; failed=0; \
