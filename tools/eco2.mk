@@ -210,3 +210,23 @@ handoff-eco2: $(ECO2_DIR)/6_final.gds $(ECO2_VIEWS)/rtb.lef $(ECO_VIEWS)/rtb.lef
 	    --out doc/handoff_tables_1_4.rst --command "make handoff-eco2"
 
 .PHONY: handoff-eco2
+
+# ----------------------------------------------------------------------------
+# Slack of every path class, release 1.3 against 1.4
+# ----------------------------------------------------------------------------
+
+$(ECO2_DIR)/reports/slack_1.4.txt: $(ECO2_DIR)/6_final.odb flow/path_table.tcl
+	@mkdir -p $(ECO2_DIR)/reports $(ECO2_DIR)/logs
+	$(SPARE_SLACK_ENV) BUILD_DIR=$(ECO2_DIR) FLOW_VARIANT=eco2 REPORT_OUT=$@ \
+	    $(LAYPNR) flow/path_table.tcl > $(ECO2_DIR)/logs/slack_1.4.log 2>&1 \
+	    || (tail -30 $(ECO2_DIR)/logs/slack_1.4.log; rm -f $@; exit 1)
+
+eco2-path-classes: $(SPARE_DIR)/reports/slack_1.3.txt $(ECO2_DIR)/reports/slack_1.4.txt
+	python3 scripts/path_classes.py --paths "1.3=$(SPARE_DIR)/reports/slack_1.3.txt" \
+	    "1.4=$(ECO2_DIR)/reports/slack_1.4.txt" | tee $(ECO2_DIR)/reports/path_classes.txt
+	@sed -n "s/^path loop func_a /loop of release 1.3, /p" $(SPARE_DIR)/logs/slack_1.3.log \
+	    | tee -a $(ECO2_DIR)/reports/path_classes.txt
+	@sed -n "s/^path loop func_a /loop of release 1.4, /p" $(ECO2_DIR)/logs/slack_1.4.log \
+	    | tee -a $(ECO2_DIR)/reports/path_classes.txt
+
+.PHONY: eco2-path-classes
