@@ -467,7 +467,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-mutants eco2-vectors eco2-decoder-mutants \
+CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-bench eco2-vectors eco2-decoder-mutants \
             fast-early spare-early
 
 ci:
