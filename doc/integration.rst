@@ -435,6 +435,34 @@ given below.
    :start-after: .. timing-tables
    :end-before: .. abstract-tables
 
+8.7 Release 1.4
+---------------
+
+Release 1.4 is release 1.3 with one change of function: a REJ word is
+taken as a cumulative acknowledge and an SREJ of N(R) (Thornaby-RTB
+specification, section 20, and interface specification, section 4.3). It
+was made by new wiring on M2 to M7 between cells that stand in release 1.3,
+so the base layers, the clock tree, the chains and the abstract are those
+of release 1.3, and the LEF of release 1.4 equals release 1.3's. An ack
+sender that uses REJ must keep the later flits that it holds and ask for
+each other missing flit by SREJ (interface specification, section 4.6).
+Go-back-N senders are not supported.
+
+Sixteen spare gates of four decoder clusters now carry function. They keep
+their ``spare_`` names, and ``build/eco2/reports/patch.json`` lists them.
+The spare flops are all unused, so the chains and their order are those of
+release 1.3. The masks that differ from release 1.3 are M2 to M7 and V1 to
+V6, from a layer-by-layer comparison of the two GDS files.
+
+``make handoff-eco2`` builds the views of the table in section 8.1 from the
+layout of release 1.4 into ``build/eco2`` and its ``views`` folder, with
+models and constraints of each mode at the grade's periods. The port timing
+of release 1.4, generated from its views as for release 1.3, is given below.
+
+.. include:: handoff_tables_1_4.rst
+   :start-after: .. timing-tables
+   :end-before: .. abstract-tables
+
 9. Pins
 =======
 

@@ -135,7 +135,60 @@ decoder queues (+33.9 ps). The project's reserve check finds every logic cell wi
 flop on its tree and chain. The equivalence and structure checks of the
 sign-off command pass with the reserve declared by ``[[inserted]]`` alone.
 
-5. Sign-off of the releases
+5. Release 1.4
+==============
+
+Release 1.4 is release 1.3 with one change of function, a REJ word taken
+as a cumulative acknowledge and an SREJ of N(R) (specification, section
+20), made as a metal-only change on release 1.3's routed layout. The
+protocol models took REJ first, then the patch ``eco/eco2.patch`` changed
+the decoder, the reference model, the vectors and the main bench, and the
+directed REJ bench was written from the specification. The patched RTL was
+resynthesized at 800 ps with the grade's operator choices and is the
+reference of the sign-off equivalence check.
+
+A scripted stage found the patch points of each decoder by query from its
+word register bits 2, 3 and 15, and took 16 spare gates (11 SLVT) from four
+decoder clusters, at most 7.8 um from the gates that they feed. The changed
+nets were routed alone with every other net held as it was, and spliced
+into the patched DEF (run 025). The table below compares release 1.4 with
+release 1.3 from the sign-off record of run 025.
+
+============================================  ========================  ========================
+Figure                                        1.3, run 024              1.4, run 025
+============================================  ========================  ========================
+Setup slack, ``func_a``, SS, TT, FF           +38.8, +204.2, +247.2     +38.8, +204.4, +246.9
+Setup slack, ``func_b``, SS, TT, FF           +345.2, +419.2, +462.1    +345.1, +419.4, +461.9
+Setup slack, ``scan_shift``                   +640.7                    +640.7
+Hold slack, ``func_a`` and ``func_b``, FF     +9.2                      +9.2
+Hold slack, ``scan_shift``, FF                +3.5                      +3.4
+Worst patch path, setup SS, hold FF           (unused)                  +29.5, +52.3 (flow)
+Cells, cell area                              51,564, 6,827.4 um2       unchanged (frozen)
+Spare cells used and left                     0, 741                    16, 725 (119 SLVT)
+Nets rerouted                                                           63 (goal 63)
+Masks changed                                                           M2 to M7, V1 to V6
+Wire length                                   403,986 um                404,337 um
+Power, workload, TT                           120.7 mW                  120.7 mW
+Static IR drop                                1.46%                     1.46%
+============================================  ========================  ========================
+
+Every patch path keeps at least 29.5 ps of setup at SS and 52.3 ps of hold
+at FF by the flow's timing (``make eco2-paths``). By path class
+(``make eco2-path-classes``) the decoder state paths, which run through the
+patch points, fell from +32.5 to +29.5 ps and the decoder queues from
++33.9 to +33.5 ps. The other classes moved by 2.3 ps at most, from the new
+wires' coupling, and the worst path of the design stayed at +29.0 ps. Both
+loops on one register kept their slack (CRC error counter +168.8 ps, base
+mask +113.1 ps). Hold in ``scan_shift`` at FF fell by 0.08 ps on a path of
+the ring node that the patch does not touch.
+
+The sign-off equivalence check leaves one register of the egress CRC-32
+partial sums undecided, which the patch does not change. It stands as a
+'tool:' row, and the project's equivalence check, which proves the final
+netlist equal to the patched RTL, stands in for it. Release 1.4 is
+therefore not signed off (``SIGNOFF OPEN``).
+
+6. Sign-off of the releases
 ===========================
 
 ``make signoff`` on a clean checkout of commit 7f1fe6e rebuilt the four
@@ -183,7 +236,7 @@ Release     Main bench alone                With the directed bench
 
 Only the default draw of mutants was run on the new logic.
 
-6. What the sign-off command sampled or estimated
+7. What the sign-off command sampled or estimated
 =================================================
 
 The sign-off command says in its notes what it left out or estimated. The
@@ -243,12 +296,13 @@ which the drop check does not count. For the ten macros this is 3.5 mW,
 about 3% of the workload power, and it would raise the grade's drop to about
 1.5%.
 
-7. Targets and results in detail
+8. Targets and results in detail
 ================================
 
 The source of each figure in the table of targets and results, and the
 details that the table leaves out, are given below. The figures of release
-1.3 come from run 024, whose layout equals that of run 023. Times are at SS
+1.3 come from run 024, whose layout equals that of run 023, and those of
+release 1.4 from run 025. Times are at SS
 (0.63 V, 100 C) with 5% OCV unless stated.
 
 =====================================  =================================  ============================================
@@ -307,7 +361,7 @@ CRC error registers                    patched bench, sign-off bench and  As the
 ECO figures                            sign-off frozen and goals          Section 2 gives them against their bounds.
 Equivalence                            sign-off equiv and rtl, ``make     The final netlist of each release is proven
                                        equiv-place``                      equal to its RTL.
-Mutants                                sign-off mutants                   Section 5 gives them with the directed
+Mutants                                sign-off mutants                   Section 6 gives them with the directed
                                                                           bench.
 DRC and LVS                            sign-off drc and lvs, ``make drc-  DRC runs on 39 windows in sign-off. Further
                                        seeds``                            seeds checked 151 of 192 windows of release
@@ -322,7 +376,155 @@ Spare-cell reserve                     ``make spare-check``               Worst 
                                                                           layout (specification, section 19.6).
 =====================================  =================================  ============================================
 
-8. Building and testing
+The README's table gives the slow corner and releases 1.2 to 1.4. The
+other corners of those releases are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.2, run 022
+     - 1.3, run 024
+     - 1.4, run 025
+   * - Setup slack, func_a, TT and FF (ps)
+     - +204.0, +250.4
+     - +204.2, +247.2
+     - +204.4, +246.9
+   * - Setup slack, func_b, TT and FF (ps)
+     - +419.0, +465.4
+     - +419.2, +462.1
+     - +419.4, +461.9
+   * - Hold slack, func_a and func_b, TT and SS (ps)
+     - +16.5, +27.1
+     - +15.4, +24.5
+     - +15.4, +24.5
+   * - Hold slack, scan_shift, TT and SS (ps)
+     - +16.3, +27.1
+     - +15.4, +24.5
+     - +15.4, +24.5
+
+The figures of releases 1.0 (run 017) and 1.1 (run 019) are given below.
+Release 1.0 is given where ECO 1 moved a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 20 28
+
+   * - Target
+     - Required
+     - 1.0, run 017
+     - 1.1, run 019
+   * - Period, func_a (ps)
+     - 941, 800 for 1.2 and 1.3
+     - 941
+     - 941
+   * - Setup slack, func_a (ps)
+     - 0 or more
+     - +83.0
+     - +34.5, +279.1 TT, +318.9 FF
+   * - Setup slack, func_b at 1.25 ns (ps)
+     - 0 or more
+     - +310.9
+     - +333.5, +423.6 TT, +463.4 FF
+   * - Setup slack, scan_shift (ps)
+     - 0 or more
+     -  
+     - +770.2
+   * - Hold slack, func_a and func_b (ps)
+     - 0 or more
+     -  
+     - +8.3 FF, +17.2 TT, +28.6
+   * - Hold slack, scan_shift (ps)
+     - 0 or more
+     - +6.1 FF
+     - +5.9 FF, +11.4 TT, +20.4
+   * - Throughput (flits per cycle)
+     - 1
+     -  
+     - 1.000
+   * - Ack to freed-slot credit (cycles)
+     - 7 or fewer
+     -  
+     - 6
+   * - SREJ to resent flit (cycles)
+     - 11 or fewer
+     -  
+     - 9
+   * - Insertion delay, func_a and func_b (ps)
+     - 350 or less
+     - 241.0, 242.0
+     - 242.9, 244.1
+   * - Clock skew (ps)
+     - 80 or less
+     - 27.3
+     - 29.3
+   * - Clock slew at TT (ps)
+     - 60 or less
+     -  
+     - 48.7
+   * - SLVT share
+     - 35% or less
+     - 0.98%
+     - 1.03%
+   * - Utilization, routed
+     - 56% (band of 3 points)
+     - 56.6%
+     - 56.8%
+   * - Die area (um2)
+     - 17,620 or less
+     - 17,618
+     - unchanged
+   * - Aspect ratio
+     - 1.4 or less
+     - 1.395
+     - unchanged
+   * - Cell area (um2)
+     - 1.2 at most about 370 over 1.1
+     - 6,703.8
+     - 6,743.9
+   * - Power, workload, TT (mW)
+     -  
+     - 106.38
+     - 106.04
+   * - Static IR drop
+     - 3% per rail
+     - 1.29%
+     - 1.29%
+   * - Signal layers
+     - M1 to M7
+     -  
+     - met
+   * - Clock gating at the mux
+     - clean in func_a and func_b
+     - pass
+     - pass
+   * - Unknown control output after reset
+     - none
+     - none
+     - none
+   * - Scan shift, nine chains
+     - every chain
+     - pass
+     - pass
+   * - Equivalence to the RTL
+     - final netlist
+     - proven
+     - proven
+   * - Mutants caught by the main bench
+     - 26 of 30, 14 of 20
+     -  
+     - 29 of 30, 20 of 20
+   * - DRC and LVS
+     - no error beyond a stock block's
+     -  
+     - pass
+   * - Size (instances)
+     - about 50,000
+     - 41,395 synthesized
+     - 42,075 synthesized, 50,435 routed
+
+9. Building and testing
 =======================
 
 The test command, which CI runs, is ``make test``. It runs the sign-off
@@ -419,8 +621,8 @@ Target                                          What it does
                                                 (outside CI)
 ==============================================  ===========================================================
 
-9. Layout pictures
-==================
+10. Layout pictures
+===================
 
 The pictures of the four releases are listed below.
 

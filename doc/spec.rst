@@ -747,8 +747,9 @@ now join the limits as a goal.
 No file under ``rtl/`` has changed since the freeze. The changes below are
 to the flow, the constraints, the bench and the hand-off views, ECO 1,
 whose RTL change is kept as a patch (section 17), the speed grade of
-release 1.2 (section 18) and the spare-cell reserve of release 1.3 (section
-19). Each names the run record that gives its reason
+release 1.2 (section 18), the spare-cell reserve of release 1.3 (section
+19) and the REJ change of release 1.4, kept as a patch (section 20). Each
+names the run record that gives its reason
 and figures, or the bench where the bench carries it.
 
 =======================================  ======================================================  ==========
@@ -773,6 +774,8 @@ speed grade 1.25 GHz (release 1.2),      base dies whose links train at 1.25 GHz
 section 18                               function and abstract of release 1.1                    to 022
 spare-cell reserve (release 1.3),        later functional fixes by a metal-only change on M1     runs 023,
 section 19                               to M7, with the function of release 1.2                 024
+REJ accepted (release 1.4),              one word for a receiver's acknowledge and request at    runs 025,
+section 20                               its first gap, made by a metal-only change on 1.3       026
 =======================================  ======================================================  ==========
 
 17. ECO 1: CRC error registers

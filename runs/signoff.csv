@@ -27,6 +27,20 @@ rtb-eco1,setup_slack_ns,0.034501
 rtb-eco1,synth_cells,42075
 rtb-eco1,timed_endpoints,65395
 rtb-eco1,wire_length_um,403270
+rtb-eco2,bench_egress_flits_per_cycle,1
+rtb-eco2,cell_area_um2,6827.41
+rtb-eco2,core_area_um2,17041.6
+rtb-eco2,die_area_um2,17618.1
+rtb-eco2,excepted_endpoints,1628
+rtb-eco2,exceptions,25
+rtb-eco2,hold_slack_ns,0.003423
+rtb-eco2,max_delays_ns,12.05
+rtb-eco2,period_ns,0.8
+rtb-eco2,power_mw,120.697
+rtb-eco2,setup_slack_ns,0.038768
+rtb-eco2,synth_cells,43171
+rtb-eco2,timed_endpoints,65835
+rtb-eco2,wire_length_um,404337
 rtb-fast,bench_egress_flits_per_cycle,1
 rtb-fast,cell_area_um2,6708.59
 rtb-fast,core_area_um2,17041.6
