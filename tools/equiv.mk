@@ -89,6 +89,16 @@ equiv-place: $(PLACED_NETLIST) $(EQUIV_RTL) tools/equiv/job.yaml.in
 	$(call equiv_check,place,$(PLACED_NETLIST),scan_en: 0,scan_out,$(EQUIV_EXPECT))
 
 # ----------------------------------------------------------------------------
+# A netlist file with scan outputs already taken off
+# ----------------------------------------------------------------------------
+
+EQUIV_NETLIST ?=
+
+equiv-netlist: $(EQUIV_RTL) tools/equiv/job.yaml.in
+	@test -f "$(EQUIV_NETLIST)" || (echo "equiv-netlist: no netlist $(EQUIV_NETLIST)"; exit 1)
+	$(call equiv_check,netlist,$(EQUIV_NETLIST),scan_en: 0,scan_out,$(EQUIV_EXPECT))
+
+# ----------------------------------------------------------------------------
 # Bad netlist
 # ----------------------------------------------------------------------------
 
@@ -103,4 +113,4 @@ $(EQUIV_ROOT)/bad.v: $(SYNTH_NETLIST)
 equiv-bad: $(EQUIV_ROOT)/bad.v $(EQUIV_RTL) tools/equiv/job.yaml.in
 	$(call equiv_check,bad,$(EQUIV_ROOT)/bad.v,,,1)
 
-.PHONY: equiv-synth equiv-place equiv-bad
+.PHONY: equiv-synth equiv-place equiv-netlist equiv-bad
