@@ -106,7 +106,7 @@ BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
 BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
               lef-pins-bad utilization-stop-bad spares-bad eco2-spares-bad eco2-goal-bad eco2-equiv-bad
-BAD_LINE   := ^eco2_goal: FAIL|^place exit=1|check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
+BAD_LINE   := ^eco2_goal: FAIL|^netlist exit=2|check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -386,9 +386,19 @@ eco2-goal-bad: $(ECO2_DIR)/patch.tcl scripts/eco2_goal.py
 	    echo "eco2_goal passed a goal one net short of the patch"; exit 1; fi
 	@grep "^eco2_goal: FAIL" $(BAD_DIR)/eco2_goal_bad.log
 
-eco2-equiv-bad: $(ECO2_DESIGN)
-	$(MAKE) equiv-place EQUIV_PLACED=$(ECO2_START).odb EQUIV_RTL="$(ECO2_RTL)" EQUIV_HINTS=$(ECO2_DIR)/synth/stages \
-	    EQUIV_ROOT=$$(readlink -f build)/equiv-eco2-bad EQUIV_EXPECT=1
+# The patched netlist with its first patch point put back on its old net.
+# The checker then finds no relation between the registers and gives no
+# proof (exit 2), so the routing stage, which needs exit 0, does not start.
+eco2-equiv-bad: $(ECO2_EQUIV_OK)
+	@mkdir -p $$(readlink -f build)/equiv-eco2-bad
+	python3 -c "import json, re, sys; p = json.load(open('$(ECO2_SUMMARY)'))['decoders'][0]['patch_points'][0]; \
+	    text = open(sys.argv[1]).read(); \
+	    pattern = r'( ' + re.escape(p['cell']) + r' \(.*?\.' + p['pin'] + r'\()' + re.escape(p['new_net']) + r'\)'; \
+	    bad, count = re.subn(pattern, lambda m: m.group(1) + p['old_net'] + ')', text, count=1, flags=re.S); \
+	    sys.exit(count != 1 or open(sys.argv[2], 'w').write(bad) == 0)" \
+	    $$(readlink -f build)/equiv-eco2/5_5_eco2_patch.v $$(readlink -f build)/equiv-eco2-bad/patched_undone.v
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$$(readlink -f build)/equiv-eco2-bad/patched_undone.v EQUIV_RTL="$(ECO2_RTL)" \
+	    EQUIV_HINTS=$(ECO2_DIR)/synth/stages EQUIV_ROOT=$$(readlink -f build)/equiv-eco2-bad EQUIV_EXPECT=2
 
 # Release 1.4's flow through the patch stage and its proof, and the reserve
 # on the patched layout, for CI
