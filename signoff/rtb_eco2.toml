@@ -99,4 +99,4 @@ plusargs = ["+test=bitmap", "+test=uncorrectable"]
 [[extra_bench]]
 top      = "rtb_rej_tb"
 files    = ["tests/rtb_rej_tb.sv"]
-plusargs = ["+test=edges", "+test=lost", "+test=resets", "+test=gobackn", "+test=gobackn_short"]
+plusargs = ["+test=edges", "+test=lost", "+test=resets", "+test=gobackn", "+test=gobackn_short", "+test=decoder", "+test=clocks"]
