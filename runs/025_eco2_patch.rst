@@ -123,11 +123,26 @@ free of mutants (``signoff/rtb_eco2_decoder.toml``) caught 28 of 30 and 18
 of 20 with the main, counters and REJ benches. The survivors were the clear
 mask of a range that wraps past slot 0, the origin's bit 0 in the start of a
 range, bit 3 of the RNR silence counter, and a resend queue that never pops.
-They are pre-release-1.4 logic, and the REJ bench gained runs for them (run
-026). A first form of that draw also held the control unit, whose decoders
-then took no mutant. Its survivors were three clocks inverted at the top's
-connections (``pll_a_clk`` and ``pll_b_clk`` at the clock mux, ``port_clk``
-at egress).
+They are pre-release-1.4 logic. A first form of that draw also held the
+control unit, whose decoders then took no mutant. Its survivors were three
+clocks inverted at the top's connections (``pll_a_clk`` and ``pll_b_clk``
+at the clock mux, ``port_clk`` at egress).
+
+The REJ bench gained two runs (commit 7cd5d5a). ``+test=decoder`` has every
+receiver hold P(r) at slot 127 with all 128 slots written and acknowledge
+across the wrap, time RNR timeouts of 9 and 20 cycles, and queue bursts of
+REJ and SREJ out of order. ``+test=clocks`` switches to ``pll_b_clk`` and
+back, and two monitors in every run check the forwarded clock's phase and
+that ``eg_*`` change only after a rising edge. The draw around the decoder
+then caught 29 of 30 and 19 of 20. Mutant 20 (``origin_seq`` bit 0 of
+receiver 0 stuck at 0) and mutant 98 (receiver 1's pop condition stuck at
+0, which in the mutated netlist only keeps entry 7's slot field from being
+cleared on a pop) still survive. The origin moves only by the 128 slots,
+so its bit 0 is always 0, and entry 7 is written again before any use. A
+copy of the decoder with mutant 98's change passed every REJ run. Neither
+was proved unobservable by the sign-off command, so both stay listed. The
+three clock inversions were caught by the new monitors in copies of the top
+level, which no draw of the sign-off command has confirmed.
 
 7. Patch paths and path classes
 ===============================

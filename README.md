@@ -95,9 +95,9 @@ Open:
 - The main bench fails `+test=enable +seed=5` at 800 ps, since it expects a noise word that its traffic leaves no room for. Sign-off runs seed 1.
 - Hold in `scan_shift` at FF is +3.4 ps in release 1.4.
 - SRAM figures are estimates (typical-only timing view, 2.0 mW added per macro, not scaled to 1.25 GHz).
-- The main bench alone misses two mutants that the directed benches catch (release notes, section 6).
-- The Hsiao code tables are written twice, in ingress and in egress, and most hold buffers sit on input-capture paths.
-- The bench's same-cycle CRC register checks rest on a fixed clock ratio, and `+seed` seeds only its main process.
+- The main bench alone misses two mutants that the directed benches catch (release notes, section 6). Two mutants of the draw around the decoder survive every bench, since neither changes anything reachable (run 025).
+- The Hsiao tables are written twice, and most hold buffers sit on input-capture paths.
+- The bench's CRC register checks rest on a fixed clock ratio, and `+seed` seeds only its main process.
 - The grade's repair sizes cells across the design, not only on failing cones (specification, section 18.6).
 - The reserve has 55 clusters, not about 42 as planned. Its check knows buffers by name, measures straight-line distance, and does not compare cluster places with the plan.
 
@@ -124,8 +124,7 @@ machine's `signoff` command on the five releases outside CI.
 | `make release-1.0-check` to `release-1.3-check` | the rebuilt layouts against their checksums |
 | `make signoff` | the five releases from a clean checkout to sign-off |
 
-The release notes, section 9, list every target. `build/` holds every
-result and is not committed.
+The release notes, section 9, list every target. `build/` is not committed.
 
 ## Tools
 
