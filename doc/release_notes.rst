@@ -232,9 +232,16 @@ Release     Main bench alone                With the directed bench
 1.1         29 of 30, 20 of 20              30 of 30, 20 of 20 (run 022)
 1.2         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 022)
 1.3         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 024)
+1.4         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 025)
 ==========  ==============================  ==============================
 
-Only the default draw of mutants was run on the new logic.
+For release 1.4 a further draw, with every module kept but the top, the
+control unit and the decoder (``make eco2-decoder-mutants``), catches 29 of
+30 and 19 of 20 with the REJ and counters benches beside the main bench.
+Its two survivors change nothing that the design can reach (run 025).
+
+Apart from the draw around release 1.4's decoder, only the default draw of
+mutants was run on the new logic.
 
 7. What the sign-off command sampled or estimated
 =================================================
@@ -533,17 +540,21 @@ placement, equivalence of the placed netlist against the RTL, the sign-off
 command's early check on the placed design, and the check of the placed
 design against the floorplan and scan targets. It also runs the patched
 model's vector files and the ECO configuration's lock, design, bench,
-coverage and mutant checks on the patched copy. For release 1.2 it runs the
-grade's lock, design and bench at 800 ps, and its flow through placement
-with the early check and the floorplan and scan targets. For release 1.3 it
-runs the flow through placement with the spare stage, the reserve check on
-the placed layout, the early check and the floorplan and scan targets.
+bench checks on the patched copy. For release 1.2 it runs the grade's flow
+through placement with the early check and the floorplan and scan targets.
+For release 1.3 it runs the flow through placement with the spare stage,
+the reserve check on the placed layout, the early check and the floorplan
+and scan targets. For release 1.4 it runs the patched model's vector files
+and the lock, design, bench, coverage and mutant checks of the draw around
+the decoder, with the counters and REJ benches beside the main bench at
+800 ps.
 
 The grade's placement takes its pins from the final layout of release 1.1,
 so CI also builds release 1.0 to its final layout and ECO 1 on it. CI leaves
 to ``make signoff`` the routed layouts' own checks, the hand-off views, the
-directed bench on netlists, the checksums, and the coverage, mutants, gate
-simulation, power and the rest of the sign-off of releases 1.2 and 1.3.
+directed benches on netlists, the checksums, ECO 1's mutants, release
+1.4's patch, proof and routing stages, and the coverage, mutants, gate
+simulation, power and the rest of the sign-off of releases 1.2 to 1.4.
 ``.ci/run`` with an empty HOME passed on a clean clone of commit db74249 in
 12 min 59 s at 8 threads (9 steps). With release 1.3 it passed on a clean
 clone of commit 7f1fe6e in 20 min 53 s at 4 threads (10 steps), run beside
@@ -581,10 +592,10 @@ Target                                          What it does
                                                 its check
 ``make own-checks``, ``make eco-own-checks``    the project's own checks on the final layout of release
                                                 1.0 and of the ECO
-``make own-checks-bad``                         each own check on an input that it must refuse (eleven
+``make own-checks-bad``                         each own check on an input that it must refuse (fourteen
                                                 cases)
-``make release-1.0-check`` to                   the rebuilt release 1.0, 1.1 and 1.2 layouts against their
-``make release-1.2-check``                      checksums
+``make release-1.0-check`` to                   the rebuilt release 1.0 to 1.3 layouts against their
+``make release-1.3-check``                      checksums
 ``make fast-STAGE``                             any stage or report of the flow for release 1.2 in
                                                 ``build/fast``, such as ``fast-synth``,
                                                 ``fast-detail_place`` or ``fast-final``
@@ -615,20 +626,36 @@ Target                                          What it does
                                                 1.3
 ``make counters-netlists``                      the directed bench on the final netlists of releases 1.2
                                                 and 1.3
-``make signoff``                                the four releases from a clean checkout to GDS, three
-                                                checksums, the four sets of own checks, the directed bench
-                                                on netlists, then the four sign-off configurations
-                                                (outside CI)
+``make eco2-src``, ``make eco2-synth``,         release 1.4: the patched copy, its resynthesis, the patch
+``make eco2-patch``, ``make eco2-final``        points and spare gates, and the patch, proof, routing,
+                                                splice and final stages on release 1.3's layout
+``make eco2-vectors``, ``make eco2-bench``,     release 1.4's vector files against its model, its bench,
+``make eco2-mutants``,                          its mutants over all modules, and the draw around the
+``make eco2-decoder-mutants``                   decoder
+``make eco2-paths``,                            slack through each patch point by mode and corner, and of
+``make eco2-path-classes``                      each path class, release 1.3 against 1.4
+``make handoff-eco2``                           release 1.4: GDS, abstract (pins compared with release
+                                                1.1), netlist, SPEF, Liberty and SDC by mode, picture,
+                                                hand-off tables and the changed masks
+``make eco2-own-checks``,                       the project's own checks on release 1.4, with the goal,
+``make rej-netlists``                           the reserve with its used cells and the patch paths, and
+                                                the counters and REJ benches on its final netlist
+``make signoff``                                the five releases from a clean checkout to GDS, four
+                                                checksums, the five sets of own checks, the directed
+                                                benches on netlists, the five sign-off configurations and
+                                                the bad cases of the own checks (outside CI)
 ==============================================  ===========================================================
 
 10. Layout pictures
 ===================
 
-The pictures of the four releases are listed below.
+The pictures of the five releases are listed below.
 
 ==========================  =======  ==========================================================
 Picture                     Release  Content
 ==========================  =======  ==========================================================
+``doc/layout_eco2.png``     1.4      the final layout (run 025), cells coloured by unit, the
+                                     16 spare gates that the REJ patch uses framed in red
 ``doc/layout_spare.png``    1.3      the final layout (runs 023 and 024), cells coloured by
                                      unit, spare clusters marked
 ``doc/layout_fast.png``     1.2      the final layout (run 021, equal to that of run 022),
