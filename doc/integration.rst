@@ -452,7 +452,10 @@ Sixteen spare gates of four decoder clusters now carry function. They keep
 their ``spare_`` names, and ``build/eco2/reports/patch.json`` lists them.
 The spare flops are all unused, so the chains and their order are those of
 release 1.3. The masks that differ from release 1.3 are M2 to M7 and V1 to
-V6, from a layer-by-layer comparison of the two GDS files.
+V6, from a layer-by-layer comparison of the two GDS files
+(``build/eco2/reports/masks.txt``). The sign-off's frozen check counts 63
+rerouted nets, the nets that the patch connects, and finds every cell,
+place, fill cell and clock sink of release 1.3 unchanged.
 
 ``make handoff-eco2`` builds the views of the table in section 8.1 from the
 layout of release 1.4 into ``build/eco2`` and its ``views`` folder, with
