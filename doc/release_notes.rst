@@ -212,6 +212,15 @@ Release  Verdict, run 024                         Earlier release runs
 Run 022 (commit 44605d3, 82 min 56 s) had signed off releases 1.0 to 1.2
 in the same way, with the grade's layout equal to that of run 021.
 
+``make signoff`` on a clean clone of commit 7cd5d5a (run 026, 173 minutes
+to the last verdict) rebuilt the five releases, found releases 1.0 to 1.3
+equal to their checksums and the layout of release 1.4 equal to run 025's,
+and passed the five sets of own checks and the directed benches on the
+final netlists. It gave ``SIGNOFF PASS`` for releases 1.0 (28 checks, the
+lock check run apart), 1.1, 1.2 and 1.3 (30 checks each), and
+``SIGNOFF OPEN rtb-eco2: 29 passed`` for release 1.4, whose equivalence
+check stays open on a 'tool:' row (section 5).
+
 The main bench alone leaves one mutant in each of two draws, and sees it
 only when its timing happens to expose it. In the ECO draw this is bitmap
 bit (121, 3) stuck at 0, and in the grade's control draw it is bit 2 of
@@ -559,7 +568,10 @@ simulation, power and the rest of the sign-off of releases 1.2 to 1.4.
 12 min 59 s at 8 threads (9 steps). With release 1.3 it passed on a clean
 clone of commit 7f1fe6e in 20 min 53 s at 4 threads (10 steps), run beside
 the release run 024, and on a clean clone of commit ae5ab3d in 17 min 9 s at
-8 threads (10 steps).
+8 threads (10 steps). With release 1.4 it passed on a clean clone of commit
+7cd5d5a in 23 min 48 s at 4 threads (11 steps), run beside the release run
+026. That is over the aim of about 20 minutes under that load. A run at 8
+threads on an idle machine was not made.
 
 The make targets are listed below. ``build/`` holds every result and is not
 committed. It may be a link to a folder elsewhere.

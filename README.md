@@ -33,11 +33,12 @@ signed off by `make signoff` on a clean checkout of the commit given below.
 | 1.1 | release 1.0 with the CRC error registers of ECO 1 | `build/eco1`, an ECO on 1.0 | `signoff/rtb_eco1.toml` | `SIGNOFF PASS rtb-eco1: 30 passed` | 019, 19f94e1 |
 | 1.2 | the 1.25 GHz grade of release 1.1 (specification, section 18) | `build/fast`, a new layout | `signoff/rtb_fast.toml` | `SIGNOFF PASS rtb-fast: 30 passed` | 022, 44605d3 |
 | 1.3 | release 1.2 with a spare-cell reserve (specification, section 19) | `build/spare`, a new layout of the 1.2 netlist | `signoff/rtb_spare.toml` | `SIGNOFF PASS rtb-spare: 30 passed` | 024, 7f1fe6e |
-| 1.4 | release 1.3 with REJ accepted (specification, section 20) | `build/eco2`, a metal-only change of 1.3 | `signoff/rtb_eco2.toml` | `SIGNOFF OPEN rtb-eco2: 28 passed`, equiv open on a 'tool:' row | 025, 46905e8 |
+| 1.4 | release 1.3 with REJ accepted (specification, section 20) | `build/eco2`, a metal-only change of 1.3 | `signoff/rtb_eco2.toml` | `SIGNOFF OPEN rtb-eco2: 28 passed`, equiv open on a 'tool:' row | 025, 026, 7cd5d5a |
 
-Run 024 rebuilt releases 1.0 to 1.3 from a clean checkout, found releases
-1.0, 1.1 and 1.2 equal to their checksums, and repeated the figures of runs
-017, 019, 022 and 023. Release 1.4 is not signed off: the sign-off
+Run 026 rebuilt the five releases from a clean checkout of 7cd5d5a, found
+releases 1.0 to 1.3 equal to their checksums and release 1.4 equal to run
+025's layout, and signed releases 1.0 to 1.3 off again (28 checks for 1.0,
+whose lock check ran apart). Release 1.4 is not signed off: the sign-off
 equivalence check leaves one untouched register undecided (Open items).
 
 ## Targets and results
