@@ -100,7 +100,7 @@ Open:
 - The Hsiao tables are written twice, and most hold buffers sit on input-capture paths.
 - The bench's CRC register checks rest on a fixed clock ratio, and `+seed` seeds only its main process.
 - The grade's repair sizes cells across the design, not only on failing cones (specification, section 18.6).
-- The reserve has 55 clusters, not about 42 as planned. Its check knows buffers by name and measures straight-line distance.
+- The reserve has 55 clusters, not about 42 as planned. Its check knows buffers by name, measures straight-line distance, and does not compare cluster places with the plan.
 
 ## Building and testing
 
