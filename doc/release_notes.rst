@@ -212,8 +212,7 @@ Release  Verdict, run 024                         Earlier release runs
 Run 022 (commit 44605d3, 82 min 56 s) had signed off releases 1.0 to 1.2
 in the same way, with the grade's layout equal to that of run 021.
 
-``make signoff`` on a clean clone of commit 7cd5d5a (run 026, 173 minutes
-to the last verdict) rebuilt the five releases, found releases 1.0 to 1.3
+``make signoff`` on a clean clone of commit 7cd5d5a (run 026, 180 min 8 s) rebuilt the five releases, found releases 1.0 to 1.3
 equal to their checksums and the layout of release 1.4 equal to run 025's,
 and passed the five sets of own checks and the directed benches on the
 final netlists. It gave ``SIGNOFF PASS`` for releases 1.0 (28 checks, the

@@ -11,12 +11,12 @@ Run 026: release 1.4, make signoff
 ======
 
 ``make signoff`` ran on a clean clone of commit 7cd5d5a at 8 threads, with
-an empty build folder, from 03:00 to 05:53, when the last verdict was printed (173 min to the last verdict). It rebuilt the five
+an empty build folder, from 03:00 to 06:01 (180 min 8 s, exit 0). It rebuilt the five
 releases from synthesis to GDS and the hand-off views, compared releases
 1.0 to 1.3 with their checksums, ran the five sets of own checks and the
 directed benches on the final netlists of releases 1.2 to 1.4, signed off
-the five configurations, and went on to the bad cases of the own checks
-(section 4). The lines
+the five configurations, and ran the bad cases of the own checks. The
+lines
 that it printed for each are in ``026_release_signoff_excerpt.txt``.
 
 The clone lay where no lock folder stood beside it, so the sign-off of
@@ -81,7 +81,5 @@ so release 1.4 is not signed off. Run 026 printed ``SIGNOFF OPEN rtb-eco2:
 check ran here. The project's equivalence check proved
 the final netlist of release 1.4 equal to the patched RTL in this run. The other 56
 windows of release 1.4 were not drawn by any DRC seed. The bad cases of the
-own checks, the last step of ``make signoff``, were still running when this
-record was written, so their result is not part of run 026. The three
-cases added for release 1.4 were each seen refused on their own in run 025
-(``make eco2-goal-bad``, ``eco2-spares-bad`` and ``eco2-equiv-bad``).
+own checks, the last step of ``make signoff``, refused all fourteen bad
+inputs, the three of release 1.4 among them.

@@ -86,8 +86,7 @@ source of each figure, the other corners and releases 1.0 and 1.1.
 Closed: releases 1.0 to 1.3 are signed off with every goal met. Release
 1.4 meets every goal, including 63 rerouted nets against the bound of 63,
 and its own checks pass. Every own check refuses a bad input
-(`make own-checks-bad`, fourteen cases, the older eleven seen in run 023
-and the three of release 1.4 in run 025).
+(`make own-checks-bad`, fourteen cases, in run 026).
 
 Open:
 
