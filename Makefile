@@ -429,13 +429,13 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check release-1.3-check
+.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 
-# The rebuilt layouts of releases 1.0 and 1.1 must be the released ones.
+# The rebuilt layouts of releases 1.0 to 1.4 must be the released ones.
 release-1.0-check: $(BUILD_DIR)/6_final.def
 	sha256sum -c eco/release_1.0.sha256
 
@@ -447,6 +447,9 @@ release-1.2-check: $(FAST_DIR)/6_final.def
 
 release-1.3-check: $(SPARE_DIR)/6_final.def
 	sha256sum -c eco/release_1.3.sha256
+
+release-1.4-check: $(ECO2_DIR)/6_final.def
+	sha256sum -c eco/release_1.4.sha256
 
 signoff:
 	rm -rf build/*
@@ -463,6 +466,7 @@ signoff:
 	$(MAKE) release-1.3-check
 	signoff run $(SPARE_CONFIG) -j $(THREADS)
 	$(MAKE) eco2-own-checks rej-netlists
+	$(MAKE) release-1.4-check
 	signoff run $(ECO2_CONFIG) -j $(THREADS)
 	$(MAKE) own-checks-bad
 

@@ -35,6 +35,10 @@ File                       Content
                            written by ``sha256sum`` from the layout of run 024 (3013fd0d),
                            which equals that of run 023; ``make release-1.3-check`` compares
                            each rebuild with it
+``release_1.4.sha256``     the checksum of the release 1.4 layout (``build/eco2/6_final.def``),
+                           written by ``sha256sum`` from the layout of run 025 (f506ac84),
+                           which equals that of run 026; ``make release-1.4-check`` compares
+                           each rebuild with it
 =========================  =================================================================
 
 The ECO's stages, its sign-off configuration and its records are described
