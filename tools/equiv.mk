@@ -17,7 +17,8 @@ EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
 EQUIV_ROOT    := $(shell readlink -f build)/equiv
-EQUIV_TOP     := rtb
+EQUIV_TOP     ?= rtb
+EQUIV_MACRO   ?= fakeregfile_128x64
 EQUIV_CLOCKS  := pll_a_clk pll_b_clk ring_clk scan_clk
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 1800
@@ -31,7 +32,7 @@ EQUIV_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS    := $(strip $(foreach vt,LVT SLVT,\
                    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
                    $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-                 $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib)
+                 $(EQUIV_LIB_DIR)/$(EQUIV_MACRO).lib)
 
 comma := ,
 empty :=
@@ -47,7 +48,7 @@ space := $(empty) $(empty)
 define equiv_check
 	@rm -rf $(EQUIV_ROOT)/$(1)
 	@mkdir -p $(EQUIV_ROOT)/$(1)/in
-	@gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeregfile_128x64 \
+	@gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox $(EQUIV_MACRO) \
 	    $(addprefix --remove-port ,$(4)) --findings $(EQUIV_ROOT)/$(1)/in/findings.txt \
 	    -o $(EQUIV_ROOT)/$(1)/in/ref.v $(EQUIV_RTL) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 \
 	    || (tail -20 $(EQUIV_ROOT)/$(1)/ref.log; exit 1)

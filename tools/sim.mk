@@ -19,7 +19,7 @@ export FLOW_HOME
 SIM_ROOT      := build/ownchecks
 SIM_THREADS   ?= 4
 SIM_SEED      ?= 1
-SIM_MACRO     := rtl/macro/fakeregfile_128x64.sv
+SIM_MACRO     ?= rtl/macro/fakeregfile_128x64.sv
 SIM_CELLS     := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_ODB      ?= $(BUILD_DIR)/3_3_detail_place.odb
 SCAN_DIR       = $(SIM_ROOT)/scan/$(basename $(notdir $(SCAN_ODB)))

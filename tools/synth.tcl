@@ -1,6 +1,6 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of rtb at the slow corner
+# Synthesis of the retention buffer at the slow corner
 # ============================================================================
 
 # Inputs
@@ -12,6 +12,12 @@ set rtl_files  $::env(RTL_FILES)
 set threads    $::env(THREADS)
 file mkdir $out
 
+# The derivative names its own top and macro; the releases take the defaults.
+set top        rtb
+set macro      fakeregfile_128x64
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} { set top $::env(SYNTH_TOP) }
+if {[info exists ::env(SYNTH_MACRO)] && $::env(SYNTH_MACRO) ne ""} { set macro $::env(SYNTH_MACRO) }
+
 # Libraries
 # LVT comes first so that it sets the units (ps, fF) and the register cells.
 set lib_dir $kit/lib/NLDM
@@ -21,12 +27,12 @@ foreach vt {LVT SLVT} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/$macro.lib
 
 read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
 read_lef -library $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef -library $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef -library $kit/lef/fakeregfile_128x64.lef
+read_lef -library $kit/lef/$macro.lef
 
 # Barred cells
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
@@ -41,8 +47,8 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # Sources
-read_rtl -top rtb {*}$rtl_files
-link_design rtb
+read_rtl -top $top {*}$rtl_files
+link_design $top
 
 # Kept instances
 # The clock mux and the clock-gate wrappers hold hand-placed library cells

@@ -16,6 +16,8 @@ PLACED_DEF    ?= $(BUILD_DIR)/3_3_detail_place.def
 SYNTH_SDC     ?= constraints/func_a.sdc
 PIN_TEMPLATE  ?=
 FLOW_VARIANT  ?=
+DESIGN_NAME   ?= rtb
+MACRO_NAME    ?= fakeregfile_128x64
 STITCH_FROM   ?= 3_1_place
 
 SDC_FILES     := $(wildcard constraints/*.sdc)
@@ -91,7 +93,7 @@ VIEWS_DIR   ?= $(BUILD_DIR)/views
 VIEW_MODES  := func_a func_b scan_shift
 VIEW_CORNERS := slow fast
 GDS_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-                 asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+                 asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_NAME).lef)
 CELL_GDS    := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(FINAL_GDS): $(BUILD_DIR)/6_final.def flow/gds.py
@@ -102,19 +104,19 @@ $(FINAL_GDS): $(BUILD_DIR)/6_final.def flow/gds.py
 
 gds: $(FINAL_GDS)
 
-$(VIEWS_DIR)/rtb.lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_KIND=abstract $(LAYPNR) flow/views.tcl > $(BUILD_DIR)/logs/6_views_abstract.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/logs/6_views_abstract.log; exit 1)
 
-$(VIEWS_DIR)/rtb_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_KIND=timing VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
 	    $(LAYPNR) flow/views.tcl > $(BUILD_DIR)/logs/6_views_$*.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/logs/6_views_$*.log; exit 1)
 
-views: $(VIEWS_DIR)/rtb.lef \
-       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rtb_$(mode)_$(corner).lib))
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Reports
