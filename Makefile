@@ -47,6 +47,7 @@ include tools/eco.mk
 include tools/fast.mk
 include tools/spare.mk
 include tools/eco2.mk
+include tools/rtb64.mk
 endif
 
 # ----------------------------------------------------------------------------

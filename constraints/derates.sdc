@@ -8,6 +8,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The macro has a typical view only, so it carries twice the cell derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The macros have a typical view only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]

@@ -161,7 +161,45 @@ if {$pin_template ne ""} {
             error "pins: port [get_name $port] belongs to no edge"
         }
     }
-    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+    # Where the settings give a pin pitch, each edge's pins are held to the
+    # places that the pitch leaves on its layers' tracks before they are placed.
+    set pitch_args {}
+    if {$pin_pitch ne ""} {
+        set tech [ord::get_db_tech]
+        foreach {side patterns} $pin_sides {
+            set count [llength [get_ports $patterns]]
+            if {$side in {left right}} {
+                set layers $pin_layers_horizontal
+                set length [expr {$die_height - 4.0}]
+            } else {
+                set layers $pin_layers_vertical
+                set length [expr {$die_width - 4.0}]
+                if {$side eq "bottom"} {
+                    set length [expr {([lindex $south_pin_span 1] - [lindex $south_pin_span 0]) * $die_width - 4.0}]
+                }
+            }
+            set places 0
+            set notes {}
+            foreach name $layers {
+                set grid [$block findTrackGrid [$tech findLayer $name]]
+                set lines [expr {$side in {left right} ? [$grid getGridY] : [$grid getGridX]}]
+                set track [expr {double([lindex $lines 1] - [lindex $lines 0]) / $dbu}]
+                set steps [expr {$pin_pitch / $track}]
+                if {abs($steps - round($steps)) > 1e-6} {
+                    error "pins: pitch $pin_pitch um is no whole number of $name tracks ($track um)"
+                }
+                set layer_places [expr {int(floor($length / $pin_pitch))}]
+                incr places $layer_places
+                lappend notes [format "%s %d places (%d tracks of %.3f um)" $name $layer_places [expr {round($steps)}] $track]
+            }
+            puts [format "pins: %-6s %4d pins, %5d places at %.3f um: %s" $side $count $places $pin_pitch [join $notes ", "]]
+            if {$count > $places} {
+                error "pins: $count pins on the $side edge, but only $places places at $pin_pitch um"
+            }
+        }
+        set pitch_args [list -min_distance $pin_pitch]
+    }
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 {*}$pitch_args
 }
 
 # ----------------------------------------------------------------------------

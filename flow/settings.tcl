@@ -70,6 +70,8 @@ set pin_sides {
 # The clock, reset and ring pins take the middle of the south edge, so that
 # the clock mux, which is the root of the one tree, sits near the centre.
 set south_pin_span         {0.35 0.65}
+# Least pin spacing on each layer, in um; empty leaves it to the placer.
+set pin_pitch              ""
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5 M7}
 

@@ -10,17 +10,18 @@ proc setting {name default} {
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set kit         [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set macro_name  [setting CLOCK_MACRO fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
 # Cell and macro abstracts
 # ----------------------------------------------------------------------------
 
 proc read_kit_lefs {} {
-    global kit
+    global kit macro_name
     read_lef $kit/lef/asap7_tech_1x_201209.lef
     read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    read_lef $kit/lef/fakeregfile_128x64.lef
+    read_lef $kit/lef/$macro_name.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -28,7 +29,7 @@ proc read_kit_lefs {} {
 # ----------------------------------------------------------------------------
 
 proc load_layout {tag mode corner def_file spef_file} {
-    global kit project_dir
+    global kit project_dir macro_name
 
     set views {slow SS typical TT fast FF}
     if {![dict exists $views $corner]} {
@@ -47,7 +48,7 @@ proc load_layout {tag mode corner def_file spef_file} {
         }
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
     }
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty $lib_dir/$macro_name.lib
 
     read_def $def_file
     read_sdc $project_dir/[setting CONSTRAINT_DIR constraints]/$mode.sdc

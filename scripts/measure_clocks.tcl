@@ -53,7 +53,7 @@ load_layout clocks $mode $corner $::env(CLOCK_DEF) [setting CLOCK_SPEF ""]
 # ----------------------------------------------------------------------------
 
 set sinks  [all_registers -clock [get_clocks port_clk] -clock_pins]
-set macros [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]
+set macros [get_cells -quiet -filter "ref_name == $macro_name" *]
 set sinks  [concat $sinks [get_pins -quiet -of_objects $macros -filter "is_clock"]]
 if {[llength $sinks] == 0} {
     puts "clocks: FAIL $mode/$corner, no register or macro on port_clk"

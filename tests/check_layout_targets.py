@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -28,7 +29,7 @@ CLOCK_PORTS = {"port": "pll_a_clk", "ring": "ring_clk"}
 # Settings
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(path, variant=None):
     names = ["kit", "macro_lef", "cell_lefs", "tap_master", "utilization", "aspect_limit",
              "die_width", "die_height", "core_margin", "column_sizes", "macro_orient", "macro_halo", "pin_channel",
              "pin_sides", "pin_layers_horizontal", "pin_layers_vertical", "scan_port_chains",
@@ -36,6 +37,8 @@ def read_settings(path):
     script = "set ::env(BUILD_DIR) . ; set ::env(SYNTH_NETLIST) . ;\n"
     script += "if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7 }\n"
     script += "source %s\n" % path
+    if variant:
+        script += "source %s\n" % os.path.join(os.path.dirname(path), "%s_settings.tcl" % variant)
     for name in names:
         script += 'puts "%s\\t[string map {\\n { }} $%s]"\n' % (name, name)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -390,9 +393,10 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--variant", help="layout variant whose settings follow, as FLOW_VARIANT names it")
     arguments = parser.parse_args()
     def_path = arguments.def_path
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.variant)
     lef_paths = tcl_words(settings["cell_lefs"]) + [settings["macro_lef"]]
     masters = read_lef(lef_paths)
     sections, units, die = def_sections(def_path)
