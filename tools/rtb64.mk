@@ -62,3 +62,24 @@ rtb64-%: $(RTB64_DESIGN) $(RTB64_LIKE)
 	$(RTB64_MAKE) $*
 
 .PHONY: rtb64-src
+
+# ----------------------------------------------------------------------------
+# Picture and hand-off views of release 1.5
+# ----------------------------------------------------------------------------
+
+$(RTB64_PNG): $(RTB64_DIR)/6_final.def flow/picture.py
+	@rm -f $@
+	$(PYTHON_EXE) flow/picture.py --def $(RTB64_DIR)/6_final.def \
+	    $(foreach lef,$(filter-out %/fakeregfile_128x64.lef,$(GDS_LEFS)) $(PLATFORM_DIR)/lef/$(RTB64_MACRO).lef,--lef $(lef)) \
+	    --out $@ --mark spare_ --mark-name "spare cells" > $(RTB64_DIR)/logs/picture.log 2>&1 \
+	    || (tail -20 $(RTB64_DIR)/logs/picture.log; rm -f $@; exit 1)
+
+# GDS, abstract, netlist, timing models and constraints by mode, parasitics,
+# the picture and the interface tables of the derivative
+handoff-64: $(RTB64_DESIGN) $(RTB64_LIKE)
+	$(RTB64_MAKE) gds views final_timing
+	$(MAKE) --no-print-directory $(RTB64_PNG)
+	python3 scripts/handoff_tables.py --design rtb64 --views $(RTB64_VIEWS) --reports $(RTB64_DIR)/reports \
+	    --out doc/handoff_tables_1_5.rst --command "make handoff-64"
+
+.PHONY: handoff-64

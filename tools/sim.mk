@@ -20,6 +20,8 @@ SIM_ROOT      := build/ownchecks
 SIM_THREADS   ?= 4
 SIM_SEED      ?= 1
 SIM_MACRO     ?= rtl/macro/fakeregfile_128x64.sv
+XCHECK_BENCH  ?= tests/reset_xcheck_tb.sv
+SCAN_BENCH    ?= tests/scan_shift_tb.sv
 SIM_CELLS     := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_ODB      ?= $(BUILD_DIR)/3_3_detail_place.odb
 SCAN_DIR       = $(SIM_ROOT)/scan/$(basename $(notdir $(SCAN_ODB)))
@@ -67,18 +69,18 @@ NETLIST_MODELS := $(addprefix -v ,$(SIM_CELLS)) $(SIM_MACRO)
 # Reset X-check
 # ----------------------------------------------------------------------------
 
-xcheck-rtl: $(SIM_ROOT)/kit_cells.v tests/reset_xcheck_tb.sv
-	$(call sim_run,xcheck-rtl-a,$(SIM_RTL) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=0,0)
-	$(call sim_run,xcheck-rtl-b,$(SIM_RTL) $(SIM_MACRO) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,+rate_sel=1,0)
+xcheck-rtl: $(SIM_ROOT)/kit_cells.v $(XCHECK_BENCH)
+	$(call sim_run,xcheck-rtl-a,$(SIM_RTL) $(SIM_MACRO) $< $(XCHECK_BENCH),reset_xcheck_tb,+rate_sel=0,0)
+	$(call sim_run,xcheck-rtl-b,$(SIM_RTL) $(SIM_MACRO) $< $(XCHECK_BENCH),reset_xcheck_tb,+rate_sel=1,0)
 
-xcheck-synth: $(SIM_ROOT)/synth_rvt.v tests/reset_xcheck_tb.sv
-	$(call sim_run,xcheck-synth-a,$(NETLIST_MODELS) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,-nospecify +rate_sel=0,0)
-	$(call sim_run,xcheck-synth-b,$(NETLIST_MODELS) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,-nospecify +rate_sel=1,0)
+xcheck-synth: $(SIM_ROOT)/synth_rvt.v $(XCHECK_BENCH)
+	$(call sim_run,xcheck-synth-a,$(NETLIST_MODELS) $< $(XCHECK_BENCH),reset_xcheck_tb,-nospecify +rate_sel=0,0)
+	$(call sim_run,xcheck-synth-b,$(NETLIST_MODELS) $< $(XCHECK_BENCH),reset_xcheck_tb,-nospecify +rate_sel=1,0)
 
 # The placed netlist carries scan, which the bench holds off with scan_en.
-xcheck-place: $(SCAN_DIR)/placed_rvt.v tests/reset_xcheck_tb.sv
-	$(call sim_run,xcheck-place-a,$(NETLIST_MODELS) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,-nospecify +rate_sel=0,0)
-	$(call sim_run,xcheck-place-b,$(NETLIST_MODELS) $< tests/reset_xcheck_tb.sv,reset_xcheck_tb,-nospecify +rate_sel=1,0)
+xcheck-place: $(SCAN_DIR)/placed_rvt.v $(XCHECK_BENCH)
+	$(call sim_run,xcheck-place-a,$(NETLIST_MODELS) $< $(XCHECK_BENCH),reset_xcheck_tb,-nospecify +rate_sel=0,0)
+	$(call sim_run,xcheck-place-b,$(NETLIST_MODELS) $< $(XCHECK_BENCH),reset_xcheck_tb,-nospecify +rate_sel=1,0)
 
 # The send pointer loses its reset in a copy of the arbiter. The target
 # passes only if the bench reports unknown outputs.
@@ -113,8 +115,8 @@ $(SCAN_DIR)/scan_chains.svh: $(SCAN_DIR)/placed.v scripts/scan_chains.py
 scan-chains: $(SCAN_DIR)/placed.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(addprefix --forbid ,$(SCAN_OFF))
 
-scan-shift: $(SCAN_DIR)/placed_rvt.v $(SCAN_DIR)/scan_chains.svh tests/scan_shift_tb.sv
-	$(call sim_run,scan-shift,$(NETLIST_MODELS) $< tests/scan_shift_tb.sv,scan_shift_tb,-nospecify +incdir+$(SCAN_DIR),0)
+scan-shift: $(SCAN_DIR)/placed_rvt.v $(SCAN_DIR)/scan_chains.svh $(SCAN_BENCH)
+	$(call sim_run,scan-shift,$(NETLIST_MODELS) $< $(SCAN_BENCH),scan_shift_tb,-nospecify +incdir+$(SCAN_DIR),0)
 
 # Chain 3 with one flop bypassed, against the good chain table. The target
 # passes only if the shift finds the difference.
@@ -135,11 +137,15 @@ scan-shift-bad: $(SIM_ROOT)/scan-bad/placed_rvt.v $(SCAN_DIR)/scan_chains.svh te
 # exit 0 and that line.
 COUNTERS_TESTS  := bitmap uncorrectable
 COUNTERS_PERIOD ?= 0.800
+COUNTERS_BENCH  ?= tests/rtb_counters_tb.sv
+COUNTERS_TOP    ?= rtb_counters_tb
+REJ_BENCH       ?= tests/rtb_rej_tb.sv
+REJ_TOP         ?= rtb_rej_tb
 
 define counters_run
 	@mkdir -p $(SCAN_DIR)/counters-$(1)
-	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v tests/rtb_counters_tb.sv > $(SCAN_DIR)/counters-$(1)/files.f
-	@status=0; $(POPPY) -f $(SCAN_DIR)/counters-$(1)/files.f --top rtb_counters_tb -nospecify \
+	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v $(COUNTERS_BENCH) > $(SCAN_DIR)/counters-$(1)/files.f
+	@status=0; $(POPPY) -f $(SCAN_DIR)/counters-$(1)/files.f --top $(COUNTERS_TOP) -nospecify \
 	    +test=$(1) +period_ns=$(COUNTERS_PERIOD) > $(SCAN_DIR)/counters-$(1)/sim.log 2>&1 || status=$$?; \
 	    echo "counters $(1) on $(SCAN_ODB): exit $$status, $$(grep -h -m 1 'BENCH \(PASS\|FAIL\)' $(SCAN_DIR)/counters-$(1)/sim.log || echo 'no verdict')"; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(SCAN_DIR)/counters-$(1)/sim.log \
@@ -147,7 +153,7 @@ define counters_run
 
 endef
 
-counters-netlist: $(SCAN_DIR)/placed_rvt.v tests/rtb_counters_tb.sv
+counters-netlist: $(SCAN_DIR)/placed_rvt.v $(COUNTERS_BENCH)
 	$(foreach test,$(COUNTERS_TESTS),$(call counters_run,$(test)))
 
 .PHONY: counters-netlist
@@ -157,8 +163,8 @@ REJ_TESTS ?=
 
 define rej_run
 	@mkdir -p $(SCAN_DIR)/rej-$(1)
-	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v tests/rtb_rej_tb.sv > $(SCAN_DIR)/rej-$(1)/files.f
-	@status=0; $(POPPY) -f $(SCAN_DIR)/rej-$(1)/files.f --top rtb_rej_tb -nospecify \
+	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_DIR)/placed_rvt.v $(REJ_BENCH) > $(SCAN_DIR)/rej-$(1)/files.f
+	@status=0; $(POPPY) -f $(SCAN_DIR)/rej-$(1)/files.f --top $(REJ_TOP) -nospecify \
 	    +test=$(1) +period_ns=$(COUNTERS_PERIOD) > $(SCAN_DIR)/rej-$(1)/sim.log 2>&1 || status=$$?; \
 	    echo "rej $(1) on $(SCAN_ODB): exit $$status, $$(grep -h -m 1 'BENCH \(PASS\|FAIL\)' $(SCAN_DIR)/rej-$(1)/sim.log || echo 'no verdict')"; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(SCAN_DIR)/rej-$(1)/sim.log \
@@ -166,7 +172,7 @@ define rej_run
 
 endef
 
-rej-netlist: $(SCAN_DIR)/placed_rvt.v tests/rtb_rej_tb.sv
+rej-netlist: $(SCAN_DIR)/placed_rvt.v $(REJ_BENCH)
 	@test -n "$(REJ_TESTS)" || (echo "rej-netlist: no runs named in REJ_TESTS"; exit 1)
 	$(foreach test,$(REJ_TESTS),$(call rej_run,$(test)))
 
