@@ -411,6 +411,71 @@ eco2-early: $(ECO2_DESIGN)
         eco2-spares-bad eco2-goal-bad eco2-equiv-bad eco2-early
 
 # ----------------------------------------------------------------------------
+# Release 1.5: the 64-slot derivative's checks and hand-off
+# ----------------------------------------------------------------------------
+
+RTB64_OWN     := build/ownchecks/rtb64
+RTB64_PLAN    := $(RTB64_DIR)/reports/spare_plan.json
+RTB64_SPARES  := --plan $(RTB64_PLAN) $(foreach lef,$(filter-out %/fakeregfile_128x64.lef,$(SPARE_LEFS)) \
+                   $(PLATFORM_DIR)/lef/$(RTB64_MACRO).lef,--lef $(lef))
+RTB64_LAYOUT  := --settings flow/settings.tcl --variant rtb64
+RTB64_CLOCKS  := CLOCK_MACRO=$(RTB64_MACRO)
+RTB64_SIM      = SIM_RTL="$(RTB64_RTL)" SIM_MACRO=$(RTB64_MODEL) SIM_ROOT=$(RTB64_OWN) \
+                 XCHECK_BENCH=$(RTB64_SRC)/tests/rtb64_reset_xcheck_tb.sv SCAN_BENCH=$(RTB64_SRC)/tests/rtb64_scan_shift_tb.sv
+RTB64_EQUIV    = EQUIV_TOP=rtb64 EQUIV_MACRO=$(RTB64_MACRO) EQUIV_RTL="$(RTB64_RTL)" EQUIV_HINTS=$(RTB64_DIR)/synth/stages
+RTB64_REJ     := $(shell sed -n 's/.*plusargs *= *\[\(.*\)\].*/\1/p' $(RTB64_CONFIG) | tail -1 | tr -d '",' | sed 's/+test=//g')
+
+rtb64-bench: $(RTB64_DESIGN)
+	signoff run $(RTB64_CONFIG) --only lock,design,bench --out build/signoff/rtb64-bench -j $(THREADS)
+
+rtb64-mutants: $(RTB64_DESIGN)
+	signoff run $(RTB64_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rtb64-mutants -j $(THREADS)
+
+# Every run of the three benches at seeds 1 to 4 on the RTL at 64 slots
+rtb64-seeds: $(RTB64_DESIGN)
+	python3 scripts/rtb64_seeds.py --design $(RTB64_DESIGN) --out $(RTB64_DIR)/seeds --jobs 4
+
+# The outline in the settings must be the one that the first synthesis gives.
+rtb64-outline: $(RTB64_DESIGN)
+	$(MAKE) rtb64-synth
+	python3 scripts/rtb64_outline.py --netlist $(RTB64_DIR)/1_synth.v --release-netlist $(BUILD_DIR)/1_synth.v \
+	    $(foreach lef,$(SPARE_LEFS) $(PLATFORM_DIR)/lef/$(RTB64_MACRO).lef,--lef $(lef)) \
+	    --release-final-log $(BUILD_DIR)/logs/6_final.log \
+	    --reserve-logs $(SPARE_DIR)/logs/3_1_place.log $(SPARE_DIR)/logs/3_1_spare.log --settings $(RTB64_SETTINGS)
+
+rtb64-spare-check:
+	python3 scripts/check_spares.py --def $(RTB64_DIR)/6_final.def $(RTB64_SPARES)
+
+# The derivative's flow through placement, its early check, its layout
+# targets and the reserve on the placed layout
+rtb64-early: $(RTB64_DESIGN)
+	$(MAKE) rtb64-detail_place
+	signoff run $(RTB64_CONFIG) --early $(RTB64_DIR)/3_3_detail_place.def --out build/signoff/rtb64-early -j $(THREADS)
+	python3 tests/check_layout_targets.py --def $(RTB64_DIR)/3_3_detail_place.def $(RTB64_LAYOUT)
+	python3 scripts/check_spares.py --def $(RTB64_DIR)/3_3_detail_place.def $(RTB64_SPARES)
+
+rtb64-own-checks: handoff-64
+	python3 scripts/check_slvt.py $(RTB64_DIR)/6_final.def
+	$(RTB64_CLOCKS) CLOCK_DEF=$(RTB64_DIR)/6_final.def CLOCK_SPEF=$(RTB64_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/measure_clocks.tcl
+	$(RTB64_CLOCKS) GATING_DEF=$(RTB64_DIR)/6_final.def GATING_SPEF=$(RTB64_DIR)/6_final_slow.spef \
+	    openroad -no_init -exit scripts/check_gating.tcl
+	python3 tests/check_layout_targets.py --def $(RTB64_DIR)/3_3_detail_place.def $(RTB64_LAYOUT)
+	python3 tests/check_layout_targets.py --def $(RTB64_DIR)/6_final.def $(RTB64_LAYOUT)
+	$(MAKE) rtb64-spare-check
+	$(MAKE) xcheck-rtl xcheck-synth $(RTB64_SIM) SIM_NETLIST=$(RTB64_DIR)/1_synth.v
+	$(MAKE) xcheck-place scan-shift $(RTB64_SIM) SCAN_ODB=$(RTB64_DIR)/6_final.odb
+	$(MAKE) equiv-place EQUIV_PLACED=$(RTB64_DIR)/6_final.odb $(RTB64_EQUIV) EQUIV_ROOT=$$(readlink -f build)/equiv-rtb64
+
+# The directed benches at 64 slots on the derivative's final netlist
+rtb64-netlists:
+	$(MAKE) counters-netlist rej-netlist $(RTB64_SIM) SCAN_ODB=$(RTB64_DIR)/6_final.odb COUNTERS_PERIOD=0.941 \
+	    COUNTERS_BENCH=$(RTB64_SRC)/tests/rtb64_counters_tb.sv COUNTERS_TOP=rtb64_counters_tb \
+	    REJ_BENCH=$(RTB64_SRC)/tests/rtb64_rej_tb.sv REJ_TOP=rtb64_rej_tb REJ_TESTS="$(RTB64_REJ)"
+
+.PHONY: rtb64-bench rtb64-mutants rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
+
+# ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)
 # ----------------------------------------------------------------------------
 

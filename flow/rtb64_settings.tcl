@@ -62,3 +62,11 @@ set mesh_offset      5.0
 # ----------------------------------------------------------------------------
 
 set utilization_stop ""
+
+# ----------------------------------------------------------------------------
+# Spare-cell clusters
+# ----------------------------------------------------------------------------
+
+# The west forwarded clock's pin lies near the south-west corner here, where
+# the grid alone leaves its buffer short of a second cluster.
+set spare_pin_cells  {port_clk_west}

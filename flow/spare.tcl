@@ -444,6 +444,13 @@ foreach inst [$block getInsts] {
     lappend logic [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
 }
 
+# The tree stage later places a buffer beside each of these pins, so the
+# pin stands in for that buffer.
+foreach port $spare_pin_cells {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend logic [list ${port}_buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] port_clk]
+}
+
 proc second_distance {x y clock} {
     global clusters
     set first 1e18

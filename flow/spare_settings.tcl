@@ -29,6 +29,8 @@ set spare_reach_margin 1.0
 set spare_fill_limit   12
 set spare_pin_keepout  2.0
 set spare_search       6.0
+# Ports whose buffers the tree stage adds after the reserve is placed
+set spare_pin_cells    {}
 
 set spare_cells {
     flop0 SDFHx1_ASAP7_75t_L

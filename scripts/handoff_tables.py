@@ -736,9 +736,12 @@ def main():
     parser.add_argument("--reports", type=Path, required=True, help="folder of the macro path reports")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
     parser.add_argument("--command", default=COMMAND, help="make command named in the file's header")
+    parser.add_argument("--design", default="rtb", help="top module, which names the views")
     parser.add_argument("--slew", type=float, default=20.0, help="transition at every input and clock pin, ps")
     parser.add_argument("--load", type=float, default=4.0, help="load beyond each output pin, fF")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design
 
     try:
         text = document(args)

@@ -60,6 +60,12 @@ def derive(source, target, rules, title, origin=None):
     return str(patched / target)
 
 
+# The description holds twelve runs at most. The over-limit workload takes
+# the place of the ring run, which does not depend on the slot count and
+# runs as an extra bench of the same top.
+RUNS = ["workload", "workload_over", "traffic", "resend", "selective", "rnr", "enable", "resets", "ecc",
+        "rate", "window", "errors"]
+
 slots_rule = (r"^(\s*(?:local)?param(?:eter)?\s+int\s+SLOTS\s*=\s*)128\b", rf"\g<1>{args.slots}")
 
 # ----------------------------------------------------------------------------
@@ -124,6 +130,7 @@ design["top"] = args.top
 design["files"] = [top_file if name == tops[0] else moved(name) for name in design["files"]]
 design["bench"]["data"] = [moved(name) for name in design["bench"]["data"]]
 design["bench"]["top"], design["bench"]["files"] = benches["rtb_tb"][0], [benches["rtb_tb"][1]]
+design["bench"]["plusargs"] = [f"+test={name}" for name in RUNS]
 design["macros"] = [args.macro]
 design["flow"] = {"config": args.settings, "sdc": [args.sdc]}
 design["lineage"] = {

@@ -77,6 +77,13 @@ max    = 15330
 # Directed benches at 64 slots
 # ----------------------------------------------------------------------------
 
+# The register ring does not depend on the slot count, so its run leaves the
+# main bench's twelve to the over-limit workload.
+[[extra_bench]]
+top      = "rtb64_tb"
+files    = ["build/rtb64/src/tb/rtb64_tb.sv"]
+plusargs = ["+test=ring"]
+
 [[extra_bench]]
 top      = "rtb64_counters_tb"
 files    = ["build/rtb64/src/tests/rtb64_counters_tb.sv"]

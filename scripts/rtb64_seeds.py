@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rtb64_seeds.py
+# Every bench run of the derivative at several seeds
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True, help="design description written by scripts/rtb64_sources.py")
+parser.add_argument("--out", required=True, help="build folder, under build/")
+parser.add_argument("--seeds", default="1,2,3,4")
+parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--period-ns", default="0.941")
+parser.add_argument("--minutes", type=float, default=10.0, help="limit of one run")
+parser.add_argument("--only", default="", help="comma-separated bench names (main, counters, rej)")
+args = parser.parse_args()
+
+
+def stop(message):
+    sys.exit(f"rtb64_seeds: FAIL, {message}")
+
+
+out = pathlib.Path(args.out)
+if out.resolve().parts[:len(pathlib.Path("build").resolve().parts)] != pathlib.Path("build").resolve().parts:
+    stop(f"{out} is not under build/ of the current folder")
+if not 1 <= args.jobs <= 4:
+    stop(f"--jobs {args.jobs}, expected 1 to 4")
+seeds = [int(seed) for seed in args.seeds.split(",")]
+
+# ----------------------------------------------------------------------------
+# Benches and runs
+# ----------------------------------------------------------------------------
+
+# The description holds at most twelve entries of the main bench, so the
+# runs it leaves out are added here.
+MAIN_EXTRA = ["+test=workload", "+test=workload_over", "+test=ring"]
+COUNTERS_RUNS = ["+test=bitmap", "+test=uncorrectable"]
+REJ_RUNS = ["+test=edges", "+test=lost", "+test=resets", "+test=gobackn", "+test=gobackn_short",
+            "+test=decoder", "+test=clocks"]
+
+design_path = pathlib.Path(args.design)
+if not design_path.is_file():
+    stop(f"no design description {design_path}")
+design = json.loads(design_path.read_text())
+
+rtl = [pathlib.Path(name) for name in design["files"]]
+top_file = next((path for path in rtl if path.stem == design["top"]), None)
+if top_file is None:
+    stop(f"{design_path} lists no file of its top {design['top']}")
+macros = sorted((top_file.parent / "macro").glob("*.sv"))
+if not macros:
+    stop(f"no macro models in {top_file.parent / 'macro'}")
+
+main_top = design["bench"]["top"]
+main_file = pathlib.Path(design["bench"]["files"][0])
+prefix = main_top[:-len("_tb")]
+tests_folder = main_file.parent.parent / "tests"
+cases = design["bench"]["data"][0].rstrip("/") + "/"
+
+main_runs = list(design["bench"]["plusargs"])
+main_runs += [entry for entry in MAIN_EXTRA if entry not in main_runs]
+benches = {
+    "main":     (main_top, main_file, [[entry, f"+cases={cases}"] for entry in main_runs]),
+    "counters": (f"{prefix}_counters_tb", tests_folder / f"{prefix}_counters_tb.sv", [[entry] for entry in COUNTERS_RUNS]),
+    "rej":      (f"{prefix}_rej_tb", tests_folder / f"{prefix}_rej_tb.sv", [[entry] for entry in REJ_RUNS]),
+}
+if args.only:
+    benches = {name: benches[name] for name in args.only.split(",")}
+
+for path in [*rtl, *(bench[1] for bench in benches.values())]:
+    if not path.is_file():
+        stop(f"no file {path}")
+
+# Models of the kit cells that the RTL instantiates
+out.mkdir(parents=True, exist_ok=True)
+cells = out / "kit_cells.v"
+done = subprocess.run([sys.executable, "scripts/kit_cells.py", str(cells), *map(str, rtl)],
+                      capture_output=True, text=True)
+if done.returncode or not cells.is_file():
+    stop(f"no kit cell models: {(done.stdout + done.stderr).strip()}")
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+# Verilator puts each process of a bench into one function. The test process
+# is too long to optimise in reasonable time, so each such function is moved
+# into a file of its own that is compiled without optimisation.
+def set_long_processes_aside(obj, prefix):
+    function = re.compile(r"^(\w[^\n]*\)) \{\n.*?^\}\n", re.M | re.S)
+    for source in sorted(obj.glob(f"{prefix}_*.cpp")):
+        text = source.read_text(errors="surrogateescape")
+        long = [match for match in function.finditer(text)
+                if match[1].startswith("VlCoroutine ") and len(match[0]) > 200_000]
+        if not long:
+            continue
+        declarations = function.sub(r"\1;\n", text)
+        for index, match in enumerate(long):
+            text = text.replace(match[0], match[1] + ";\n")
+            name = f"{source.stem}_long{index}"
+            (obj / f"{name}.cpp").write_text(declarations + match[0], errors="surrogateescape")
+            with open(obj / f"{prefix}_classes.mk", "a") as rules:
+                rules.write(f"\nVM_CLASSES_SLOW += {name}\n")
+        source.write_text(text, errors="surrogateescape")
+
+
+programs = {}
+for name, (top, bench_file, _) in benches.items():
+    folder = out / top
+    folder.mkdir(parents=True, exist_ok=True)
+    program = folder / "bench"
+    program.unlink(missing_ok=True)
+    obj = folder / "obj"
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+               "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique", "--prefix", "Vbench",
+               "--top-module", top, "--Mdir", str(obj), "-o", "../bench",
+               str(cells), *map(str, macros), *map(str, rtl), str(bench_file)]
+    start = time.time()
+    with open(folder / "build.log", "w") as log:
+        done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        if done.returncode == 0:
+            set_long_processes_aside(obj, "Vbench")
+            done = subprocess.run(["make", "-s", "-C", str(obj), "-f", "Vbench.mk", "-j", str(args.jobs),
+                                   "OPT_FAST=-O1", "OPT_GLOBAL=-O1"], stdout=log, stderr=subprocess.STDOUT)
+    if done.returncode or not program.is_file():
+        first = re.search(r"^%Error.*", (folder / "build.log").read_text(), re.M)
+        stop(f"{top} does not build: {first[0] if first else 'no program'}; see {folder / 'build.log'}")
+    print(f"built {top} in {time.time() - start:.0f} s", flush=True)
+    programs[name] = program
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+
+def verdict(output, code):
+    """None for a pass, else the reason."""
+    if "BENCH FAIL" in output:
+        return re.search(r"BENCH FAIL.*", output)[0].strip()
+    body = re.split(r"^- (?:.*: Verilog \$finish|S i m u l a t i o n)", output, maxsplit=1, flags=re.M)[0]
+    lines = [line.strip() for line in body.split("\n")
+             if line.strip() and not line.startswith(("FIGURE ", "- "))]
+    if code != 0:
+        return f"exit {code}"
+    if not lines:
+        return "no output"
+    if lines[-1] != "BENCH PASS":
+        return f"last line {lines[-1][:100]!r}"
+    return None
+
+
+def run(job):
+    name, test, seed = job
+    program = programs[name]
+    folder = program.parent
+    label = test[0].replace("+test=", "")
+    log = folder / f"run.{label}.seed{seed}.log"
+    command = [str(program), "+verilator+seed+1", f"+seed={seed}", f"+period_ns={args.period_ns}", *test]
+    start = time.time()
+    try:
+        done = subprocess.run(command, capture_output=True, text=True, timeout=args.minutes * 60)
+        output, code = done.stdout + done.stderr, done.returncode
+    except subprocess.TimeoutExpired as expired:
+        output, code = (expired.stdout or b"").decode(errors="replace"), "timeout"
+    except OSError as error:
+        output, code = str(error), "not started"
+    seconds = time.time() - start
+    log.write_text(output)
+    reason = verdict(output, code)
+    figures = " ".join(re.findall(r"^FIGURE (\S+ \S+)", output, re.M))
+    return name, label, seed, reason, seconds, figures
+
+
+jobs = [(name, test, seed) for name, (_, _, runs) in benches.items() for test in runs for seed in seeds]
+failed = 0
+with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    for name, label, seed, reason, seconds, figures in pool.map(run, jobs):
+        state = "PASS" if reason is None else "FAIL"
+        failed += reason is not None
+        note = f"  {figures}" if figures else ""
+        note += f"  {reason}" if reason else ""
+        print(f"{name:9} {label:14} seed {seed}  {state}  {seconds:6.1f} s{note}", flush=True)
+
+print(f"{len(jobs) - failed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
