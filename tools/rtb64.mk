@@ -61,7 +61,16 @@ RTB64_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(RTB64_DIR) SYNTH_DIR=$(RTB
 rtb64-%: $(RTB64_DESIGN) $(RTB64_LIKE)
 	$(RTB64_MAKE) $*
 
-.PHONY: rtb64-src
+# The floorplan must refuse a pin pitch that leaves fewer places than pins.
+rtb64-pins-bad: $(RTB64_DESIGN) $(RTB64_LIKE)
+	$(RTB64_MAKE) synth
+	@mkdir -p $(BAD_DIR)/pins
+	@if BUILD_DIR=$(BAD_DIR)/pins SYNTH_NETLIST=$(RTB64_DIR)/1_synth.v FLOW_VARIANT=../tests/cases/pins_bad \
+	        $(LAYPNR) flow/floorplan.tcl > $(BAD_DIR)/pins/floorplan.log 2>&1; then \
+	    echo "the floorplan placed 862 east pins at a pitch that leaves 738 places"; exit 1; fi
+	@grep "pins: 862 pins on the right edge, but only" $(BAD_DIR)/pins/floorplan.log
+
+.PHONY: rtb64-src rtb64-pins-bad
 
 # ----------------------------------------------------------------------------
 # Picture and hand-off views of release 1.5
