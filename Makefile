@@ -106,8 +106,9 @@ BAD_ODB    ?= build/rtb/6_final.odb
 BAD_DIR    ?= build/ownchecks/bad
 BAD_STAGES ?= 2
 BAD_CASES  := slvt-bad clocks-bad gating-bad check-layout-bad xcheck-bad scan-shift-bad eco-vectors-bad eco-frozen-bad \
-              lef-pins-bad utilization-stop-bad spares-bad eco2-spares-bad eco2-goal-bad eco2-equiv-bad
-BAD_LINE   := ^eco2_goal: FAIL|^netlist exit=2|check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
+              lef-pins-bad utilization-stop-bad spares-bad eco2-spares-bad eco2-goal-bad eco2-equiv-bad \
+              rtb64-pins-bad rtb64-outline-bad rtb64-equiv-rtl-bad
+BAD_LINE   := ^equiv_slots: FAIL|^rtb64_outline: FAIL|pins: 862 pins on the right edge|^eco2_goal: FAIL|^netlist exit=2|check_slvt: FAIL|^spare bad case|^clocks: FAIL [a-z]|^gating: FAIL [a-z]|checks failed|XCHECK FAIL|SCAN FAIL|^eco-vectors: FAIL|^eco_frozen: FAIL|^lef_pins: FAIL|^utilization stop: refused
 
 # $(1) clock pin, $(2) layout copy with slow buffers before that pin
 define delay_clock_pin
@@ -431,6 +432,40 @@ rtb64-bench: $(RTB64_DESIGN)
 rtb64-mutants: $(RTB64_DESIGN)
 	signoff run $(RTB64_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/rtb64-mutants -j $(THREADS)
 
+# The draw around the units that the slot count changes
+rtb64-slots-mutants: $(RTB64_DESIGN)
+	signoff run signoff/rtb64_slots.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/rtb64-slots-mutants -j $(THREADS)
+
+# Settings whose die is one site wider than the rule gives must be refused.
+rtb64-outline-bad: $(RTB64_DESIGN)
+	$(MAKE) rtb64-synth
+	@mkdir -p $(BAD_DIR)/outline
+	awk '/^set die_width/ { $$3 = sprintf("%.3f", $$3 + 0.054) } { print }' $(RTB64_SETTINGS) > $(BAD_DIR)/outline/settings.tcl
+	@if python3 scripts/rtb64_outline.py --netlist $(RTB64_DIR)/1_synth.v --release-netlist $(BUILD_DIR)/1_synth.v \
+	        $(foreach lef,$(SPARE_LEFS) $(PLATFORM_DIR)/lef/$(RTB64_MACRO).lef,--lef $(lef)) \
+	        --release-final-log $(BUILD_DIR)/logs/6_final.log \
+	        --reserve-logs $(SPARE_DIR)/logs/3_1_place.log $(SPARE_DIR)/logs/3_1_spare.log \
+	        --settings $(BAD_DIR)/outline/settings.tcl > $(BAD_DIR)/outline/outline.log 2>&1; then \
+	    echo "rtb64_outline passed settings with a wider die"; exit 1; fi
+	@grep "^rtb64_outline: FAIL" $(BAD_DIR)/outline/outline.log
+
+# At 128 slots the patched copy must equal release 1.4's RTL.
+rtb64-equiv-rtl: $(RTB64_DESIGN) $(ECO2_SRC)/design.json $(KIT_CELLS) scripts/equiv_slots.py
+	python3 scripts/equiv_slots.py --reference $(ECO2_SRC) --revised $(RTB64_SRC) \
+	    --cells $(KIT_CELLS) --slots 128 --work $(RTB64_DIR)/equiv-rtl
+
+# A copy with one bit of the bitmap clear inverted must fail the proof.
+rtb64-equiv-rtl-bad: $(RTB64_DESIGN) $(ECO2_SRC)/design.json $(KIT_CELLS) scripts/equiv_slots.py
+	rm -rf $(BAD_DIR)/equiv-rtl && mkdir -p $(BAD_DIR)/equiv-rtl
+	cp -r $(RTB64_SRC)/rtl $(RTB64_SRC)/design.json $(BAD_DIR)/equiv-rtl/
+	sed -i 's/row\[s\]\[r\] & ~clear_mask\[r\]\[s\];/row[s][r] \& ~(clear_mask[r][s] ^ (s == 5 \&\& r == 2));/' \
+	    $(BAD_DIR)/equiv-rtl/rtl/rtb_ack_bitmap.sv
+	! cmp -s $(RTB64_SRC)/rtl/rtb_ack_bitmap.sv $(BAD_DIR)/equiv-rtl/rtl/rtb_ack_bitmap.sv
+	! python3 scripts/equiv_slots.py --reference $(ECO2_SRC) --revised $(BAD_DIR)/equiv-rtl \
+	    --cells $(KIT_CELLS) --slots 128 --work $(BAD_DIR)/equiv-rtl/work
+	grep "^equiv_slots: FAIL" $(BAD_DIR)/equiv-rtl/work/result.txt
+
 # Every run of the three benches at seeds 1 to 4 on the RTL at 64 slots
 rtb64-seeds: $(RTB64_DESIGN)
 	python3 scripts/rtb64_seeds.py --design $(RTB64_DESIGN) --out $(RTB64_DIR)/seeds --jobs 4
@@ -473,7 +508,7 @@ rtb64-netlists:
 	    COUNTERS_BENCH=$(RTB64_SRC)/tests/rtb64_counters_tb.sv COUNTERS_TOP=rtb64_counters_tb \
 	    REJ_BENCH=$(RTB64_SRC)/tests/rtb64_rej_tb.sv REJ_TOP=rtb64_rej_tb REJ_TESTS="$(RTB64_REJ)"
 
-.PHONY: rtb64-bench rtb64-mutants rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
+.PHONY: rtb64-bench rtb64-mutants rtb64-slots-mutants rtb64-outline-bad rtb64-equiv-rtl rtb64-equiv-rtl-bad rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
 
 # ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)

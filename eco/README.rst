@@ -19,6 +19,12 @@ File                       Content
 ``eco2.patch``             release 1.4: the REJ change of the decoder, reference model, vector
                            files, main testbench and design description, for ``patch -p1``
                            in a copy of ECO 1's patched files (``make eco2-src``)
+``rtb64.patch``            release 1.5: every width that follows the slot count derived from
+                           ``SLOTS``, the 64 x 64 macro wrapper and its model, the store's
+                           choice of wrapper, and the main, counters and REJ benches with
+                           ``SLOTS`` as a parameter and one random stream per process, for
+                           ``patch -p1`` in a copy of release 1.4's patched files with the
+                           released counters and REJ benches (``make rtb64-src``)
 ``release_1.0.sha256``     the checksum of the release 1.0 layout (``build/rtb/6_final.def``),
                            written by ``sha256sum`` from the rebuild of run 019, whose
                            generated documents equal those of run 017; ``make

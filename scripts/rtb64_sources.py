@@ -127,7 +127,13 @@ def moved(name):
 
 
 design["top"] = args.top
-design["files"] = [top_file if name == tops[0] else moved(name) for name in design["files"]]
+# The store elaborates one wrapper, so the other size's wrapper and its
+# macro stay out of the derivative's sources.
+wrapper = f"rtl/rtb_sram_{args.slots}x64.sv"
+design["files"] = [top_file if name == tops[0] else moved(name) for name in design["files"]
+                   if not re.search(r"rtl/rtb_sram_\d+x64\.sv$", name) or name.endswith(wrapper)]
+if not any(name.endswith(wrapper) for name in design["files"]):
+    fail(f"{patched}/design.json lists no {wrapper}")
 design["bench"]["data"] = [moved(name) for name in design["bench"]["data"]]
 design["bench"]["top"], design["bench"]["files"] = benches["rtb_tb"][0], [benches["rtb_tb"][1]]
 design["bench"]["plusargs"] = [f"+test={name}" for name in RUNS]
