@@ -489,6 +489,12 @@ rtb64-early: $(RTB64_DESIGN)
 	python3 tests/check_layout_targets.py --def $(RTB64_DIR)/3_3_detail_place.def $(RTB64_LAYOUT)
 	python3 scripts/check_spares.py --def $(RTB64_DIR)/3_3_detail_place.def $(RTB64_SPARES)
 
+# The placed netlist against the derivative's RTL
+rtb64-equiv-place: $(RTB64_DESIGN)
+	$(MAKE) rtb64-detail_place
+	$(MAKE) equiv-place EQUIV_PLACED=$(RTB64_DIR)/3_3_detail_place.odb $(RTB64_EQUIV) \
+	    EQUIV_ROOT=$$(readlink -f build)/equiv-rtb64-placed
+
 rtb64-own-checks: handoff-64
 	python3 scripts/check_slvt.py $(RTB64_DIR)/6_final.def
 	$(RTB64_CLOCKS) CLOCK_DEF=$(RTB64_DIR)/6_final.def CLOCK_SPEF=$(RTB64_DIR)/6_final_slow.spef \
@@ -508,7 +514,7 @@ rtb64-netlists:
 	    COUNTERS_BENCH=$(RTB64_SRC)/tests/rtb64_counters_tb.sv COUNTERS_TOP=rtb64_counters_tb \
 	    REJ_BENCH=$(RTB64_SRC)/tests/rtb64_rej_tb.sv REJ_TOP=rtb64_rej_tb REJ_TESTS="$(RTB64_REJ)"
 
-.PHONY: rtb64-bench rtb64-mutants rtb64-slots-mutants rtb64-outline-bad rtb64-equiv-rtl rtb64-equiv-rtl-bad rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
+.PHONY: rtb64-equiv-place rtb64-bench rtb64-mutants rtb64-slots-mutants rtb64-outline-bad rtb64-equiv-rtl rtb64-equiv-rtl-bad rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
 
 # ----------------------------------------------------------------------------
 # DRC on further seeds (outside CI)
@@ -552,24 +558,58 @@ release-1.3-check: $(SPARE_DIR)/6_final.def
 release-1.4-check: $(ECO2_DIR)/6_final.def
 	sha256sum -c eco/release_1.4.sha256
 
+# Every layout and its views are built first, one release after another,
+# and checked against the released checksums. The sign-off runs, the own
+# checks, the targeted mutant draws and the bad cases then go side by side,
+# a pinned number at a time at a pinned thread count, each into its own log.
+SIGNOFF_JOBS    ?= 5
+SIGNOFF_THREADS ?= 3
+SIGNOFF_LOGS    := build/signoff/logs
+SIGNOFF_STEPS   := run-rtb_eco2 run-rtb64 run-rtb run-rtb_eco1 run-rtb_fast run-rtb_spare \
+                   checks-1.5 checks-1.4 checks-1.3 checks-1.2 checks-1.1 checks-1.0 \
+                   eco2-decoder-mutants rtb64-slots-mutants own-checks-bad
+
 signoff:
 	rm -rf build/*
-	$(MAKE) own-checks
-	$(MAKE) release-1.0-check
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) eco-frozen-check eco-own-checks
-	$(MAKE) release-1.1-check
-	signoff run $(ECO_CONFIG) -j $(THREADS)
-	$(MAKE) fast-own-checks
-	$(MAKE) release-1.2-check
-	signoff run $(FAST_CONFIG) -j $(THREADS)
-	$(MAKE) spare-own-checks counters-netlists
-	$(MAKE) release-1.3-check
-	signoff run $(SPARE_CONFIG) -j $(THREADS)
-	$(MAKE) eco2-own-checks rej-netlists
-	$(MAKE) release-1.4-check
-	signoff run $(ECO2_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks-bad
+	$(MAKE) signoff-layouts
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff-layouts:
+	$(MAKE) $(KIT_CELLS)
+	$(MAKE) handoff-1.0 handoff handoff-fast handoff-spare handoff-eco2 handoff-64
+	$(MAKE) release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
+	$(MAKE) rtb64-outline
+
+run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+
+checks-1.0: own-checks
+checks-1.1: eco-frozen-check eco-own-checks
+# Each step writes only its own release's folders, so that no two steps
+# build one file at once.
+checks-1.2: fast-own-checks
+	$(MAKE) counters-netlist SCAN_ODB=$(FAST_DIR)/6_final.odb SIM_ROOT=$(FAST_OWN)
+
+checks-1.3: spare-own-checks
+	$(MAKE) counters-netlist SCAN_ODB=$(SPARE_DIR)/6_final.odb SIM_ROOT=$(SPARE_OWN)
+
+checks-1.4: eco2-own-checks rej-netlists
+checks-1.5: rtb64-equiv-rtl rtb64-seeds rtb64-own-checks rtb64-netlists
+
+# One line a step when it ends, with the last line of its log; a failed step
+# fails make signoff once every step has ended.
+signoff-step-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	    $(MAKE) --no-print-directory -j1 $* THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$*.log 2>&1 || status=$$?; \
+	    echo "$*: exit $$status after $$(($$(date +%s) - start)) s, $$(tail -1 $(SIGNOFF_LOGS)/$*.log)"; \
+	    exit $$status
+
+# The bad cases of release 1.0's checks share its simulation folders.
+signoff-step-own-checks-bad: signoff-step-checks-1.0
+
+.PHONY: signoff-layouts checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-1.4 checks-1.5
+.PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -582,8 +622,10 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := mutants place equiv-place early check-layout eco-vectors eco-bench eco2-vectors eco2-decoder-mutants \
-            fast-early spare-early
+# The derivative's draw, early check and placed proof stand for release
+# 1.0's, whose RTL and constraints it shares; release 1.3's flow through
+# placement stands for release 1.2's. make signoff runs the rest.
+CI_STEPS := rtb64-mutants rtb64-early rtb64-equiv-place place check-layout eco-vectors eco2-vectors spare-early
 
 ci:
 	@passed=0; failed=0; \
