@@ -520,3 +520,80 @@ findings are listed below.
        flit by SREJ, and go-back-N receivers are listed as unsupported.
      - the go-back-N run of the REJ testbench, with its recovery time
        (run record of release 1.4)
+
+7. Review of the 64-slot derivative
+===================================
+
+The plan of release 1.5, which builds the function of release 1.4 at 64
+slots as ``rtb64``, with ten ``fakeregfile_64x64`` macros on an outline of
+its own, was reviewed by reading. It was checked against the requirements,
+the rest of the plan, the limits and the records of the released design.
+The review found that the 862 pins of an east edge of about 146 um need far
+fewer than the tracks of M4, and that the wiring across the macro columns,
+the insertion delay, the latency bounds, sequence wrap, a full window and
+the resend checks hold at 64 slots. The CI time and the run time of ``make
+signoff`` could not be checked, because the plan gives no run-time figures.
+Three faults were shown with a failing case, and the plan was fixed. The
+Thornaby-RTB specification, section 21, carries the fixes. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan sizes the core as the synthesized cells with 15% growth,
+       plus the macros, over 0.56, and elsewhere puts the growth at about
+       2.5%. Neither figure matches this flow. Release 1.0 had 5,348.3 um2
+       of cells in its synthesized netlist and 6,834.6 um2 in its routed
+       layout, taps, scan flops, tree and repair buffers included, which is
+       a growth of 27.8%. Sized with 15%, the derivative's core would hold
+       its routed cells at about 61%, and sized with 2.5% at about 66%,
+       both outside the band of 3 points.
+     - medium
+     - The core is sized from the first synthesis with the growth that
+       release 1.0 measured, plus the macros and release 1.3's reserve
+       scaled by core area, over 0.56. It is frozen only when the first
+       placement measures 56% within the band, and is otherwise recomputed
+       once from the measured figure.
+     - the first placement, at 53.84% of the core and within the band, so
+       the outline was kept (die 105.138 x 145.800 um, 15,329 um2, run
+       027), and its layout-target check; ``scripts/rtb64_outline.py`` and
+       ``make rtb64-outline``, which refuse settings that differ from the
+       rule
+   * - D2
+     - Taking the outline, the macro columns and the pin pitch from the
+       design's figures in the shared floorplan scripts would change the
+       floorplans of releases 1.0 and 1.1. Their checksums would then fail,
+       and the frozen starts of releases 1.2 to 1.4 would move.
+     - medium
+     - The derivative's figures stand in a settings file of its own,
+       ``flow/rtb64_settings.tcl``. The shared scripts read them from the
+       settings, and the settings of the released layouts give
+       byte-identical results.
+     - the five checksum comparisons of ``make signoff``. In development,
+       release 1.0 rebuilt from scratch gave its released final DEF
+       (04866da4), and release 1.3 rebuilt gave 3013fd0d.
+   * - D3
+     - The 49 cycles left outside the block at 64 slots hold the fabric's
+       credit turn-around as well as the receivers' round trip. A receiver
+       round trip of 49 cycles with a registered fabric credit gives a loop
+       of 65 cycles and 64/65 = 0.985 flits a cycle, which fails the
+       throughput goal on a correct block. A run over the limit that is
+       measured from the start-up burst reads 1.0.
+     - low
+     - In the throughput run the receivers and the fabric together stay
+       within 49 cycles. A run over the limit at 49 + k cycles expects
+       64/(64 + k), measured over a fixed window that starts two full
+       periods of 64 + k cycles after the first flit.
+     - the workload run of the main testbench at 64 slots, at 1.000 flit a
+       cycle, which fails if its outside loop exceeds ``SLOTS`` - 15; its
+       workload_over run, with k = ``SLOTS``/8 = 8 and an outside loop of 57
+       cycles, at 0.8889 = 64/72 within 0.003 over 16 periods of 72 cycles
+       from 2 x 72 cycles after the first flit. Both pass at seeds 1 to 4
+       (run 027).

@@ -466,6 +466,45 @@ of release 1.4, generated from its views as for release 1.3, is given below.
    :start-after: .. timing-tables
    :end-before: .. abstract-tables
 
+8.8 Release 1.5
+---------------
+
+Release 1.5 has the function of release 1.4 at 64 slots (Thornaby-RTB
+specification, section 21). Its top module and abstract are named
+``rtb64``, and it holds ten ``fakeregfile_64x64`` macros on an outline of
+its own, a die of 105.138 x 145.800 um. It therefore takes its own place on
+the die and does not drop into the place of releases 1.0 to 1.4. The ports,
+their edges and their order are those of release 1.1, and so are the pin
+counts of section 9. All four edges are shorter, so the pin
+positions differ and must be taken from the abstract of release 1.5.
+
+The block runs at the rate of release 1.1. The die gives ``pll_a_clk`` a
+period of 941 ps in ``func_a``, and the partner budgets are release 1.1's
+shares of that period.
+
+The store holds 64 flits. In the first cycle after ``fab_reset`` falls,
+``fab_credit`` carries an initial credit of 64, and it never exceeds 64
+afterwards (section 3). The port carries one flit a cycle only while the
+receivers' acknowledge round trip and the fabric's credit turn-around
+together take at most 49 cycles outside the block, against 113 at 128
+slots. If they take k cycles more, the port carries 64/(64 + k) flits a
+cycle (interface specification, section 10.2).
+
+The block carries a spare-cell reserve as release 1.3 does. Test pattern
+generation must include its spare flops, with the chain lengths and order
+read from the delivered netlist of release 1.5.
+
+``make handoff-64`` builds the views of the table in section 8.1 from the
+layout of release 1.5 (run 027) into ``build/rtb64`` and its ``views``
+folder, with ``rtb64`` in place of ``rtb`` in the file names. As in the
+earlier releases, the macros are empty cells in the GDS. The port timing
+and the abstract of release 1.5, generated from its views as for release
+1.4, are given below.
+
+.. include:: handoff_tables_1_5.rst
+   :start-after: .. timing-tables
+   :end-before: .. end-tables
+
 9. Pins
 =======
 

@@ -11,7 +11,19 @@ Thornaby-RTB holds every flit that one broadcast port sends until each
 enabled receiver has acknowledged it. This document specifies what is seen
 at its ports and in its registers, fully enough to verify the block from.
 The block parameter ``SLOTS`` (64 to 128) is the number of retention slots.
-Sequence numbers are modulo 1024 at every ``SLOTS``.
+Sequence numbers are 10 bits wide and count modulo 1024 at every ``SLOTS``,
+so the window covers at most ``SLOTS`` of the 1,024 numbers.
+
+Two sizes are built, as listed below. The ports, their widths and order, the
+registers and the protocol are the same at both sizes. Where a figure below
+follows ``SLOTS``, the value at each size is given beside it.
+
+===================  ===================  ===========
+Item                 Releases 1.0 to 1.4  Release 1.5
+===================  ===================  ===========
+``SLOTS``            128                  64
+top module           ``rtb``              ``rtb64``
+===================  ===================  ===========
 
 1. Ports
 ========
@@ -98,6 +110,18 @@ A flit that arrives while the store, counting flits still in the write
 pipeline, already holds ``SLOTS`` flits was sent without a credit. It is
 dropped and counted in ``OVERRUN_COUNT``.
 
+The credit figures at the two sizes are given below. ``fab_credit`` is 8 bits
+wide at both, so at 64 slots its bit 7 is always 0.
+
+==============================================  =========  ========
+Figure                                          128 slots  64 slots
+==============================================  =========  ========
+``fab_credit`` in the first cycle with          128        64
+``fab_reset`` at 0 (the initial credit)
+``fab_credit`` in any later cycle               0 to 128   0 to 64
+flits held when the store is full               128        64
+==============================================  =========  ========
+
 2.2 Sequence numbers
 --------------------
 
@@ -179,9 +203,11 @@ The base is the oldest sequence number still held, the send pointer the next
 new sequence number to be sent, and the write pointer the next sequence
 number to be given to an accepted flit. For a sequence number x, its offset is
 (x - base) mod 1024. The sent window is the offsets from 0 to
-off(send) - 1. Each receiver r has a cumulative pointer P(r): every flit
-below it is acknowledged by r. P(r) never lies behind the base. If the base
-passes P(r), P(r) moves to the base.
+off(send) - 1. The write pointer is never more than ``SLOTS`` ahead of the
+base, so off(send) <= off(write) <= ``SLOTS``. Each receiver r has a
+cumulative pointer P(r): every flit below it is acknowledged by r. P(r)
+never lies behind the base. If the base passes P(r), P(r) moves to the
+base.
 
 4.3 Word handling
 -----------------
@@ -225,6 +251,20 @@ the two cycles before may therefore be taken, with no effect beyond P(r) and
 the not-ready state, instead of being discarded and counted. The parts of a
 REJ are checked in the same way. Either outcome is correct there.
 
+Because off(send) never exceeds ``SLOTS``, an N(R) can pass these checks
+only at the offsets below, counted from the base of the window that the
+word is checked against. A word, or a part of a REJ, with any other N(R)
+is not valid.
+
+==============================================  =========  ========
+Word                                            128 slots  64 slots
+==============================================  =========  ========
+RR or RNR with S = 0, and from release 1.4 on   0 to 128   0 to 64
+the acknowledge part of REJ
+RR with S = 1, SREJ, and from release 1.4 on    0 to 127   0 to 63
+the resend part of REJ
+==============================================  =========  ========
+
 4.4 Receiver not ready
 ----------------------
 
@@ -237,8 +277,9 @@ ends with a REJ from that receiver whose acknowledge part is valid.
 4.5 Resend queue
 ----------------
 
-Each receiver has a resend queue of 8 entries, each holding the slot and the
-sequence number. An SREJ that finds the queue full is dropped and counted in
+Each receiver has a resend queue of 8 entries at both sizes, each holding
+the slot (7 bits at 128 slots, 6 bits at 64) and the sequence number. An
+SREJ that finds the queue full is dropped and counted in
 ``QUEUE_DROP_COUNT``. From release 1.4 on, the resend part of a REJ is
 queued as an SREJ is, with the same drop and count on a full queue, and it
 meets other requests as an SREJ does (section 9). An entry issues only if
@@ -276,7 +317,8 @@ acknowledge.
 Go-back-N receivers, which drop every flit after a gap, are not supported.
 Such a receiver gets the later flits back only from the retransmission
 timer, one flit per ``RETX_TIMEOUT`` once the window is full. The
-Thornaby-RTB specification, section 20.5, gives the recovery time.
+Thornaby-RTB specification, section 20.5, gives the recovery time at 128
+slots.
 
 5. Retention window
 ===================
@@ -399,6 +441,12 @@ Address    Name                       Type  Reset     Function
 0x20       ``CRC_ERROR_RX``           RW1C  0x0000    [7:0] bit r set by a word with a bad CRC from
                                                       enabled receiver r
 =========  =========================  ====  ========  ==============================================
+
+The pointer registers and ``FIRST_SEQ(r)`` hold 10-bit sequence numbers at
+both sizes. In the port domain ``WRITE_SEQ`` is never more than ``SLOTS``
+(128, or 64 in release 1.5) ahead of ``BASE_SEQ``, and ``SEND_SEQ`` lies
+between them. Each register is read by its own access, so values read in
+different accesses need not meet these bounds.
 
 A word with a bad CRC that is on ``ack_data[r]`` with ``ack_valid[r]`` in
 cycle t is counted in ``CRC_ERROR_COUNT`` and ``CRC_ERROR_RX`` from cycle
@@ -526,6 +574,9 @@ same cycle
 10. Latency
 ===========
 
+10.1 Request to result
+----------------------
+
 The latencies below are counted in ``port_clk`` cycles from the cycle in
 which the request is on the input ports to the cycle in which its result is
 on the output ports, without contention.
@@ -538,5 +589,39 @@ SREJ to resent flit on egress        9          11
 ``fab_valid`` to ``eg_valid``        9          --
 ===================================  =========  ==========
 
-From release 1.4 on, the resend part of a REJ takes the SREJ path and its
-acknowledge part the ack path, with the same latencies and bounds.
+The latencies are the same at both sizes. From release 1.4 on, the resend
+part of a REJ takes the SREJ path and its acknowledge part the ack path,
+with the same latencies and bounds.
+
+10.2 Round trip
+---------------
+
+A slot is held from the cycle in which its flit is on ``fab_flit`` to the
+cycle in which its credit is on ``fab_credit``. The port carries one flit a
+cycle only while that loop fits in ``SLOTS`` cycles. Inside the block it
+takes 9 cycles from ``fab_valid`` to ``eg_valid`` and 6 from the last
+acknowledge to the credit. The rest lies outside the block and is shared
+by the receivers' acknowledge round trip, the adapter and link included,
+and the fabric's credit turn-around. The figures at the two sizes are
+given below in ``port_clk`` cycles.
+
+==============================================  =========  ========
+Figure                                          128 slots  64 slots
+==============================================  =========  ========
+loop covered at one flit a cycle                128        64
+taken inside the block                          15         15
+left outside the block, receivers and fabric    113        49
+together
+==============================================  =========  ========
+
+At 1.0625 GHz the loop lasts 120 ns at 128 slots and 60 ns at 64 slots, of
+which 106 ns and 46 ns lie outside the block. The cycle counts hold at
+every port clock rate.
+
+When the outside loop is k cycles longer than the cycles left to it, a
+slot returns every ``SLOTS`` + k cycles, and the port carries ``SLOTS`` /
+(``SLOTS`` + k) flits a cycle. The initial credit lets the first ``SLOTS``
+flits through at full rate, so the rate must be measured over whole
+periods of ``SLOTS`` + k cycles, starting no earlier than two periods after
+the first flit. At 64 slots and k = 8, for example, the rate is 64/72 =
+0.889 flits a cycle.

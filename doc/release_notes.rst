@@ -539,6 +539,146 @@ Release 1.0 is given where ECO 1 moved a figure.
      - 41,395 synthesized
      - 42,075 synthesized, 50,435 routed
 
+The figures of releases 1.2 and 1.3, from runs 022 and 024, are given
+below, with the sources of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Target
+     - Required
+     - 1.2, run 022
+     - 1.3, run 024
+   * - Period, func_a (ps)
+     - 941, 800 from 1.2 on
+     - 800
+     - 800
+   * - Setup slack, func_a (ps)
+     - 0 or more
+     - +33.6
+     - +38.8
+   * - Setup slack, func_b at 1.25 ns (ps)
+     - 0 or more
+     - +335.2
+     - +345.2
+   * - Setup slack, scan_shift (ps)
+     - 0 or more
+     - +639.8
+     - +640.7
+   * - Hold slack at FF, func_a and func_b (ps)
+     - 0 or more
+     - +7.5
+     - +9.2
+   * - Hold slack at FF, scan_shift (ps)
+     - 0 or more
+     - +5.9
+     - +3.5
+   * - Throughput (flits per cycle)
+     - 1
+     - 1.000
+     - 1.000
+   * - Ack to freed-slot credit (cycles)
+     - 7 or fewer
+     -  
+     -  
+   * - SREJ to resent flit (cycles)
+     - 11 or fewer
+     -  
+     -  
+   * - Insertion delay, func_a and func_b (ps)
+     - 350 or less
+     - 241.4, 243.1
+     - 239.2, 241.2
+   * - Clock skew (ps)
+     - 80 or less
+     - 35.4
+     - 37.3
+   * - Clock slew at TT (ps)
+     - 60 or less
+     - 45.8
+     - 45.4
+   * - SLVT share
+     - 35% or less
+     - 1.93%
+     - 2.36%
+   * - Utilization, routed
+     - 56% (band of 3 points)
+     - 56.6%
+     - 57.3%
+   * - Die area and aspect ratio
+     - 17,620 um2, 1.4
+     - unchanged
+     - unchanged
+   * - Cell area (um2)
+     - 1.2 at most about 370 over 1.1
+     - 6,708.6
+     - 6,827.4
+   * - Power, workload, TT (mW)
+     -  
+     - 120.3
+     - 120.7
+   * - Static IR drop
+     - 3% per rail
+     - 1.47%
+     - 1.46%
+   * - Signal layers
+     - M1 to M7
+     -  
+     - met
+   * - Abstract
+     - equal to 1.1 from 1.2 on
+     - equal
+     - equal
+   * - Clock gating at the mux
+     - clean in func_a and func_b
+     - pass
+     - pass
+   * - Unknown control output after reset
+     - none
+     - none
+     - none
+   * - Scan shift, nine chains
+     - every chain
+     - pass
+     - pass
+   * - Equivalence to the RTL
+     - final netlist
+     - proven
+     - proven
+   * - Mutants caught by the main bench
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass
+     - pass
+   * - Cells, synthesized and routed
+     - about 50,000
+     - 43,069, 50,722
+     - 43,069, 51,564
+   * - Spare-cell reserve, checked
+     - two clusters within 21.2 um of every logic cell
+     -  
+     - 741 cells (130 SLVT) in 55 clusters, 19.7 um
+   * - REJ bench, RTL and final netlist
+     - every run
+     -  
+     -  
+   * - Nets rerouted by the patch
+     - at most 63, the nets it connects
+     -  
+     -  
+   * - Cells added, removed, moved, resized
+     - 0
+     -  
+     -  
+   * - Masks changed
+     - M1 to M7 and vias at most
+     -  
+     -  
+
 9. Building and testing
 =======================
 

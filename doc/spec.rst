@@ -748,9 +748,10 @@ No file under ``rtl/`` has changed since the freeze. The changes below are
 to the flow, the constraints, the bench and the hand-off views, ECO 1,
 whose RTL change is kept as a patch (section 17), the speed grade of
 release 1.2 (section 18), the spare-cell reserve of release 1.3 (section
-19) and the REJ change of release 1.4, kept as a patch (section 20). Each
-names the run record that gives its reason
-and figures, or the bench where the bench carries it.
+19), the REJ change of release 1.4, kept as a patch (section 20), and the
+64-slot derivative of release 1.5, kept as a patch (section 21). Each names
+the run record that gives its reason and figures, or the bench where the
+bench carries it.
 
 =======================================  ======================================================  ==========
 Change                                   Reason                                                  Record
@@ -776,6 +777,8 @@ spare-cell reserve (release 1.3),        later functional fixes by a metal-only 
 section 19                               to M7, with the function of release 1.2                 024
 REJ accepted (release 1.4),              one word for a receiver's acknowledge and request at    runs 025,
 section 20                               its first gap, made by a metal-only change on 1.3       026
+64-slot derivative (release 1.5),        packages whose chiplets sit closer to the base die,     runs 027,
+section 21                               with the function of release 1.4 on its own outline     028
 =======================================  ======================================================  ==========
 
 17. ECO 1: CRC error registers
@@ -1747,3 +1750,213 @@ testbench covers those cases (N(R) beyond the send pointer, behind the base,
 and behind P(r) inside the sent window) and the acknowledge part alone in
 the first cycle after a port reset. The README beside the models gives the
 planted faults and what each model leaves out.
+
+21. Derivative: 64 slots (release 1.5)
+======================================
+
+Release 1.5 is a derivative of the block for packages whose compute
+chiplets sit closer to the base die, so that a round trip of 64 cycles at
+full rate covers them. It has the function of release 1.4 (the CRC error
+registers of ECO 1 and REJ accepted) at ``SLOTS`` = 64, the low end of the
+accepted range, with ten ``fakeregfile_64x64`` macros on an outline of its
+own. Its targets are those of the block: the 1.0625 GHz port clock (941 ps)
+and the 800 MHz reduced rate, the three modes on one layout with one tree,
+the clock mux, port budgets and edges, 56% utilization, M1 to M7 for
+signals, SLVT at most 35%, static IR drop within 3% per rail, and an
+insertion delay of at most 350 ps with a skew of at most 80 ps in both
+functional modes. The top module and abstract are named ``rtb64``, so that
+both variants can stand in one library. Releases 1.0 to 1.4 are built from
+the same tree and keep their checksums.
+
+The round trip of section 6.2 sets the size. The block takes 9 cycles from
+fabric to egress and 6 from the last acknowledge to the credit, so at 64
+slots 49 cycles remain outside it, for the receivers' acknowledge round
+trip and the fabric's credit turn-around together.
+
+21.1 What the slot count changes
+--------------------------------
+
+The table lists what follows ``SLOTS`` and what does not.
+
+================================  ================  ================  =================================
+Item                              128 slots         64 slots          Note
+================================  ================  ================  =================================
+slot index                        7 bits            6 bits            ``$clog2(SLOTS)``
+acknowledge bitmap                128 x 8 flops     64 x 8 flops      with its sent and acked flags
+find-first-unacked search         128-way           64-way            window advance, one-cycle loop
+decoder clear masks and ranges    8 groups of 16    4 groups of 16    per receiver
+initial credit on ``fab_credit``  128               64                first cycle after ``fab_reset``
+store full at                     128 flits         64 flits
+register file macro               128 x 64          64 x 64           ten of them
+sequence numbers                  10 bits           10 bits           modulo 1,024 at both sizes
+datapath, ECC, CRC trees          unchanged         unchanged         544 bits of flit
+counters, port registers, ring    unchanged         unchanged
+ports                             unchanged         unchanged         names, widths, edges and order
+latency bounds                    7 and 11 cycles   7 and 11 cycles   6 and 9 measured
+================================  ================  ================  =================================
+
+21.2 Sources
+------------
+
+The released RTL, bench and vectors stay as they are. The derivative's
+change is a patch that make applies to a copy after the patches of ECO 1
+and release 1.4. In the copy every width that follows the slot count is
+derived from ``SLOTS``, and the store chooses its macro wrapper by
+``SLOTS`` (``rtb_sram_128x64`` at 128, ``rtb_sram_64x64`` at 64). A width
+that was written for 128 was a defect at 64, and the copy fixes each one.
+At 128 the patched copy is proved equal to the RTL of release 1.4 (33,392
+compared points), so the change keeps that release's function.
+
+The derivative's top, ``rtb64``, is the patched top with its name and its
+default of ``SLOTS`` changed, and make writes it with the benches of the
+derivative from the patched copy. The main, counters and REJ benches take
+``SLOTS`` as a parameter, so the same bench text runs at both sizes.
+
+21.3 Planned size
+-----------------
+
+The first synthesis of the derivative gives its planned size, which the
+table sets against release 1.1's at the same clocks and constraints.
+
+=======================  ===========  ===========  ======
+Item                     Release 1.1  Release 1.5  Change
+=======================  ===========  ===========  ======
+synthesized cells        42,085       35,107       -16.6%
+registers                8,741        7,435        -14.9%
+cell area (um2)          5,402.5      4,590.5      -15.0%
+macro area (um2)         2,809.0      2,340.8      -16.7%
+=======================  ===========  ===========  ======
+
+The limits allow twice the derivative's estimate of 40,000 cells. The
+routed layout holds 47,098 cells with taps, scan, tree and repair buffers
+(run 027).
+
+21.4 Outline
+------------
+
+The outline is sized from the first synthesis with the growth that release
+1.0 measured from its synthesized netlist to its routed layout, plus the
+spare-cell reserve and the macros, over 56%. Release 1.0 grew from 5,348.3
+um2 of synthesized cells to 6,834.6 um2 routed (taps, scan flops, tree and
+repair buffers included), a growth of 27.8%. The reserve of release 1.3,
+82.9 um2 in a core of 17,043 um2, is scaled by core area. The table gives
+the derivation (``make rtb64-outline`` repeats it and refuses settings that
+differ).
+
+==========================================  ==============  =====================
+Item                                        Area (um2)      Note
+==========================================  ==============  =====================
+synthesized cells                           4,590.5         first synthesis
+growth to routing                           1,275.8         27.8%
+ten macros, 8.36 x 28.0 um                  2,340.8         234.08 each
+spare-cell reserve                          71.9            scaled by core area
+core at 56%                                 14,792          102.978 x 143.640 um
+die, 1.08 um margin                         15,329          105.138 x 145.800 um
+==========================================  ==============  =====================
+
+The core's aspect is 1.395, with east and west the long edges, and its
+width and height are whole sites and rows. The first placement measured
+53.84% of the core, inside the band of 3 points around 56%, so the outline
+was frozen without a recomputation and joined the derivative's sign-off as
+a goal (die area at most 15,330 um2). The routed layout measures 55.71%
+(run 027).
+
+The macros stand in three columns of 4, 3 and 3, at 28.0, 48.5 and 69.0 um
+from the core's west edge, stacked from the north edge in orientation MY,
+as in section 9.2. A column of four is 122.8 um tall and a column of three
+92.6 um. The columns sit 2 to 5 um further west than those of release
+1.0, which keeps the ingress band of the west edge and leaves the east band
+to egress, the decoders and the bitmap beside the ack pins.
+
+21.5 Pins
+---------
+
+Pins are grouped by interface on the edges of section 9.3, with the same
+order. Their positions follow the shorter edges. The floorplan places them
+at least 0.192 um apart on each layer, which is four tracks of M4 and M5
+(48 nm) or three of M6 and M7 (64 nm), and checks each edge's pins against
+the places that this pitch leaves before any pin is placed. The table gives
+that check for the derivative (run 027).
+
+======  =====  ==========  =======================  ======
+Edge    Pins   Layers      Places at 0.192 um       Spare
+======  =====  ==========  =======================  ======
+west    555    M4, M6      1,476 (738 per layer)    921
+east    862    M4, M6      1,476 (738 per layer)    614
+south   79     M5, M7      286 (143 per layer)      207
+north   21     M5, M7      1,052 (526 per layer)    1,031
+======  =====  ==========  =======================  ======
+
+Each edge keeps 2 um free at its corners. The south pins take the middle
+30% of the south edge, as in release 1.0.
+
+21.6 Power grid
+---------------
+
+The grid is that of section 9.4 with the pitches of section 16: M1 and M2
+rails on every row, M5 straps 0.12 um wide at a pitch of 4.32 um, M8 straps
+0.544 um wide at 5 um and an M9 mesh 1.6 um wide at 10 um, with the block's
+supply pins on M9. The M5 straps cross the M4 supply pins of each macro.
+The derivative's settings give these pitches, so that they can change for
+it alone.
+
+21.7 Throughput beyond the covered round trip
+---------------------------------------------
+
+A slot is held for the block's 15 cycles and the outside loop. With the
+outside loop at 49 cycles or less, 64 slots cover the round trip and the
+block sustains one flit per cycle. With the loop k cycles above 49, each
+slot is held 64 + k cycles, so the fabric is stalled for credit and the
+block carries
+
+    64 / (64 + k) flits per cycle
+
+at 64 slots, and 128 / (128 + k) above 113 cycles at 128 slots. The
+receivers' round trip and the fabric's credit turn-around add up in the
+loop, so a receiver round trip of 49 cycles with a registered fabric credit
+already gives k = 1 and 0.985 flits per cycle. The start-up burst of 64
+credits hides the stall, so the rate is measured over a fixed window after
+two full windows of 64 + k cycles.
+
+21.8 Verification
+-----------------
+
+The main, counters and REJ benches run at both sizes from their ``SLOTS``
+parameter. Every random process of the main bench draws from a stream of
+its own, seeded from ``+seed`` and the process's name, and every run of the
+three benches passes at seeds 1 to 4 on the RTL at 64 slots (``make
+rtb64-seeds``). The sign-off runs the main bench at seed 1. Its description
+holds twelve runs, so the register ring run, which does not depend on the
+slot count, runs there as an extra bench of the same top.
+
+The table gives the throughput runs of the main bench at both sizes.
+
+===================  =========  ======================  ===========  ========
+Run                  Size       Outside loop            Expected     Measured
+===================  =========  ======================  ===========  ========
+``workload``         64 slots   1 cycle, at most 49     1.000        1.000
+``workload``         128 slots  1 cycle, at most 113    1.000        1.000
+``workload_over``    64 slots   57 cycles (k = 8)       64 / 72      0.8889
+``workload_over``    128 slots  129 cycles (k = 16)     128 / 144    0.8889
+===================  =========  ======================  ===========  ========
+
+The over-limit run splits its loop between the receivers' acknowledge delay
+and a fabric credit delay, sets k to ``SLOTS`` / 8, and measures 16 whole
+periods from 2 x (``SLOTS`` + k) cycles after the first flit, within 0.003
+of the expected rate. The workload run fails if its outside loop exceeds
+``SLOTS`` - 15 cycles. The rate switch from A to B and back under sustained
+traffic passes on the RTL and on the synthesized and final netlists (the
+sign-off's netlist runs). Mutants are drawn over the whole design and
+around the units that ``SLOTS`` changes (bitmap, window and decoders).
+
+21.9 Sign-off
+-------------
+
+The derivative has its own limits, with 2.0 mW for each
+``fakeregfile_64x64``, a cell ceiling of 80,000 and the throughput goal,
+its own sign-off configuration ``rtb64`` with release 1.1's constraints,
+the reserve as an inserted stage and the die-area goal, and the own checks
+of release 1.3 (SLVT share, insertion and skew by mode and corner, mux
+gating, layout targets, four-state reset, scan shift through every chain,
+equivalence and the reserve). ``make handoff-64`` builds its views, and
+the hand-off notes give its port timing and abstract tables.
