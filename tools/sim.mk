@@ -135,7 +135,7 @@ scan-shift-bad: $(SIM_ROOT)/scan-bad/placed_rvt.v $(SCAN_DIR)/scan_chains.svh te
 
 # The bench ends with BENCH PASS or BENCH FAIL, so a run passes only with
 # exit 0 and that line.
-COUNTERS_TESTS  := bitmap uncorrectable
+COUNTERS_TESTS  ?= bitmap uncorrectable
 COUNTERS_PERIOD ?= 0.800
 COUNTERS_BENCH  ?= tests/rtb_counters_tb.sv
 COUNTERS_TOP    ?= rtb_counters_tb
