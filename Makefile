@@ -424,7 +424,7 @@ RTB64_CLOCKS  := CLOCK_MACRO=$(RTB64_MACRO)
 RTB64_SIM      = SIM_RTL="$(RTB64_RTL)" SIM_MACRO=$(RTB64_MODEL) SIM_ROOT=$(RTB64_OWN) \
                  XCHECK_BENCH=$(RTB64_SRC)/tests/rtb64_reset_xcheck_tb.sv SCAN_BENCH=$(RTB64_SRC)/tests/rtb64_scan_shift_tb.sv
 RTB64_EQUIV    = EQUIV_TOP=rtb64 EQUIV_MACRO=$(RTB64_MACRO) EQUIV_RTL="$(RTB64_RTL)" EQUIV_HINTS=$(RTB64_DIR)/synth/stages
-RTB64_REJ     := $(shell sed -n 's/.*plusargs *= *\[\(.*\)\].*/\1/p' $(RTB64_CONFIG) | tail -1 | tr -d '",' | sed 's/+test=//g')
+RTB64_RUNS     = $(shell sed -n '/top *= *"$(1)"/,/plusargs/s/.*plusargs *= *\[\(.*\)\].*/\1/p' $(RTB64_CONFIG) | tr -d '",' | sed 's/+test=//g')
 
 rtb64-bench: $(RTB64_DESIGN)
 	signoff run $(RTB64_CONFIG) --only lock,design,bench --out build/signoff/rtb64-bench -j $(THREADS)
@@ -468,7 +468,7 @@ rtb64-equiv-rtl-bad: $(RTB64_DESIGN) $(ECO2_SRC)/design.json $(KIT_CELLS) script
 
 # Every run of the three benches at seeds 1 to 4 on the RTL at 64 slots
 rtb64-seeds: $(RTB64_DESIGN)
-	python3 scripts/rtb64_seeds.py --design $(RTB64_DESIGN) --out $(RTB64_DIR)/seeds --jobs 4
+	python3 scripts/rtb64_seeds.py --design $(RTB64_DESIGN) --config $(RTB64_CONFIG) --out $(RTB64_DIR)/seeds --jobs 4
 
 # The outline in the settings must be the one that the first synthesis gives.
 rtb64-outline: $(RTB64_DESIGN)
@@ -512,7 +512,8 @@ rtb64-own-checks: handoff-64
 rtb64-netlists:
 	$(MAKE) counters-netlist rej-netlist $(RTB64_SIM) SCAN_ODB=$(RTB64_DIR)/6_final.odb COUNTERS_PERIOD=0.941 \
 	    COUNTERS_BENCH=$(RTB64_SRC)/tests/rtb64_counters_tb.sv COUNTERS_TOP=rtb64_counters_tb \
-	    REJ_BENCH=$(RTB64_SRC)/tests/rtb64_rej_tb.sv REJ_TOP=rtb64_rej_tb REJ_TESTS="$(RTB64_REJ)"
+	    COUNTERS_TESTS="$(call RTB64_RUNS,rtb64_counters_tb)" \
+	    REJ_BENCH=$(RTB64_SRC)/tests/rtb64_rej_tb.sv REJ_TOP=rtb64_rej_tb REJ_TESTS="$(call RTB64_RUNS,rtb64_rej_tb)"
 
 .PHONY: rtb64-equiv-place rtb64-bench rtb64-mutants rtb64-slots-mutants rtb64-outline-bad rtb64-equiv-rtl rtb64-equiv-rtl-bad rtb64-seeds rtb64-outline rtb64-spare-check rtb64-early rtb64-own-checks rtb64-netlists
 

@@ -12,9 +12,11 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="design description written by scripts/rtb64_sources.py")
+parser.add_argument("--config", required=True, help="sign-off configuration, whose extra benches run too")
 parser.add_argument("--out", required=True, help="build folder, under build/")
 parser.add_argument("--seeds", default="1,2,3,4")
 parser.add_argument("--jobs", type=int, default=4)
@@ -39,13 +41,6 @@ seeds = [int(seed) for seed in args.seeds.split(",")]
 # Benches and runs
 # ----------------------------------------------------------------------------
 
-# The description holds at most twelve entries of the main bench, so the
-# runs it leaves out are added here.
-MAIN_EXTRA = ["+test=workload", "+test=workload_over", "+test=ring"]
-COUNTERS_RUNS = ["+test=bitmap", "+test=uncorrectable"]
-REJ_RUNS = ["+test=edges", "+test=lost", "+test=resets", "+test=gobackn", "+test=gobackn_short",
-            "+test=decoder", "+test=clocks"]
-
 design_path = pathlib.Path(args.design)
 if not design_path.is_file():
     stop(f"no design description {design_path}")
@@ -60,18 +55,23 @@ if not macros:
     stop(f"no macro models in {top_file.parent / 'macro'}")
 
 main_top = design["bench"]["top"]
-main_file = pathlib.Path(design["bench"]["files"][0])
-prefix = main_top[:-len("_tb")]
-tests_folder = main_file.parent.parent / "tests"
 cases = design["bench"]["data"][0].rstrip("/") + "/"
 
-main_runs = list(design["bench"]["plusargs"])
-main_runs += [entry for entry in MAIN_EXTRA if entry not in main_runs]
-benches = {
-    "main":     (main_top, main_file, [[entry, f"+cases={cases}"] for entry in main_runs]),
-    "counters": (f"{prefix}_counters_tb", tests_folder / f"{prefix}_counters_tb.sv", [[entry] for entry in COUNTERS_RUNS]),
-    "rej":      (f"{prefix}_rej_tb", tests_folder / f"{prefix}_rej_tb.sv", [[entry] for entry in REJ_RUNS]),
-}
+# The main bench's runs, then each extra bench of the configuration; an
+# extra bench of the main bench's top joins its runs.
+try:
+    with open(args.config, "rb") as source:
+        extras = tomllib.load(source).get("extra_bench", [])
+except (OSError, tomllib.TOMLDecodeError) as error:
+    stop(f"cannot read {args.config}: {error}")
+benches = {"main": (main_top, pathlib.Path(design["bench"]["files"][0]),
+                    [[entry, f"+cases={cases}"] for entry in design["bench"]["plusargs"]])}
+for extra in extras:
+    if extra["top"] == main_top:
+        benches["main"][2].extend([entry, f"+cases={cases}"] for entry in extra["plusargs"])
+        continue
+    name = extra["top"][len(main_top[:-len("tb")]):-len("_tb")] or extra["top"]
+    benches[name] = (extra["top"], pathlib.Path(extra["files"][0]), [[entry] for entry in extra["plusargs"]])
 if args.only:
     benches = {name: benches[name] for name in args.only.split(",")}
 
@@ -91,27 +91,6 @@ if done.returncode or not cells.is_file():
 # Build
 # ----------------------------------------------------------------------------
 
-# Verilator puts each process of a bench into one function. The test process
-# is too long to optimise in reasonable time, so each such function is moved
-# into a file of its own that is compiled without optimisation.
-def set_long_processes_aside(obj, prefix):
-    function = re.compile(r"^(\w[^\n]*\)) \{\n.*?^\}\n", re.M | re.S)
-    for source in sorted(obj.glob(f"{prefix}_*.cpp")):
-        text = source.read_text(errors="surrogateescape")
-        long = [match for match in function.finditer(text)
-                if match[1].startswith("VlCoroutine ") and len(match[0]) > 200_000]
-        if not long:
-            continue
-        declarations = function.sub(r"\1;\n", text)
-        for index, match in enumerate(long):
-            text = text.replace(match[0], match[1] + ";\n")
-            name = f"{source.stem}_long{index}"
-            (obj / f"{name}.cpp").write_text(declarations + match[0], errors="surrogateescape")
-            with open(obj / f"{prefix}_classes.mk", "a") as rules:
-                rules.write(f"\nVM_CLASSES_SLOW += {name}\n")
-        source.write_text(text, errors="surrogateescape")
-
-
 programs = {}
 for name, (top, bench_file, _) in benches.items():
     folder = out / top
@@ -128,7 +107,6 @@ for name, (top, bench_file, _) in benches.items():
     with open(folder / "build.log", "w") as log:
         done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         if done.returncode == 0:
-            set_long_processes_aside(obj, "Vbench")
             done = subprocess.run(["make", "-s", "-C", str(obj), "-f", "Vbench.mk", "-j", str(args.jobs),
                                    "OPT_FAST=-O1", "OPT_GLOBAL=-O1"], stdout=log, stderr=subprocess.STDOUT)
     if done.returncode or not program.is_file():

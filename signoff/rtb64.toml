@@ -84,10 +84,12 @@ top      = "rtb64_tb"
 files    = ["build/rtb64/src/tb/rtb64_tb.sv"]
 plusargs = ["+test=ring"]
 
+# Every receiver's clear range at each end nibble, and every receiver's
+# resend queue with several entries held
 [[extra_bench]]
 top      = "rtb64_counters_tb"
 files    = ["build/rtb64/src/tests/rtb64_counters_tb.sv"]
-plusargs = ["+test=bitmap", "+test=uncorrectable"]
+plusargs = ["+test=bitmap", "+test=uncorrectable", "+test=ranges", "+test=queues"]
 
 [[extra_bench]]
 top      = "rtb64_rej_tb"
