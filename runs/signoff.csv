@@ -69,3 +69,18 @@ rtb-spare,setup_slack_ns,0.038771
 rtb-spare,synth_cells,43069
 rtb-spare,timed_endpoints,65835
 rtb-spare,wire_length_um,403986
+rtb64,bench_egress_flits_per_cycle,1
+rtb64,bench_egress_flits_per_cycle_over,0.8889
+rtb64,cell_area_um2,5787.85
+rtb64,core_area_um2,14791.8
+rtb64,die_area_um2,15329.1
+rtb64,excepted_endpoints,1628
+rtb64,exceptions,25
+rtb64,hold_slack_ns,0.007263
+rtb64,max_delays_ns,12.191
+rtb64,period_ns,0.941
+rtb64,power_mw,103.088
+rtb64,setup_slack_ns,0.107216
+rtb64,synth_cells,35097
+rtb64,timed_endpoints,56598
+rtb64,wire_length_um,295242
