@@ -7,11 +7,13 @@
 Thornaby-RTB release notes
 =============================
 
-Four releases of Thornaby-RTB are built from one tree: the block at
+Six releases of Thornaby-RTB are built from one tree: the block at
 1.0625 GHz (release 1.0), the same block with ECO 1 (release 1.1), a
-1.25 GHz grade of release 1.1 (release 1.2), and that grade with a reserve of
-spare cells for metal-only fixes (release 1.3). These notes give the history of
-each release, the runs that signed them off, and the sources and details
+1.25 GHz grade of release 1.1 (release 1.2), that grade with a reserve of
+spare cells for metal-only fixes (release 1.3), release 1.3 with REJ
+accepted by a metal-only change (release 1.4), and a 64-slot derivative of
+release 1.4 on its own outline (release 1.5). These notes give the history
+of each release, the runs that signed them off, and the sources and details
 behind the table of targets and results.
 
 1. Release 1.0
@@ -188,7 +190,22 @@ partial sums undecided, which the patch does not change. It stands as a
 netlist equal to the patched RTL, stands in for it. Release 1.4 is
 therefore not signed off (``SIGNOFF OPEN``).
 
-6. Sign-off of the releases
+6. Release 1.5
+==============
+
+Release 1.5 is release 1.4's function at 64 slots, with ten 64 x 64 macros,
+on an outline of its own (specification, section 21). Its patch
+``eco/rtb64.patch`` derives every slot width from ``SLOTS`` and makes the
+three benches take ``SLOTS`` as a parameter. At 128 slots the patched RTL
+is proved equal to release 1.4's. The derivative is synthesized at 941 ps
+with release 1.1's constraints and operator choices and laid out anew with
+release 1.3's reserve stage. Run 027 gives the outline derivation, the
+reserve fix for the west forwarded clock's buffer, the two mutants that got
+better tests, and the derivative against release 1.1. It signed release 1.5
+off in a working copy (``SIGNOFF PASS rtb64: 28 passed``), and the release
+run is run 028.
+
+7. Sign-off of the releases
 ===========================
 
 ``make signoff`` on a clean checkout of commit 7f1fe6e rebuilt the four
@@ -251,7 +268,7 @@ Its two survivors change nothing that the design can reach (run 025).
 Apart from the draw around release 1.4's decoder, only the default draw of
 mutants was run on the new logic.
 
-7. What the sign-off command sampled or estimated
+8. What the sign-off command sampled or estimated
 =================================================
 
 The sign-off command says in its notes what it left out or estimated. The
@@ -311,7 +328,7 @@ which the drop check does not count. For the ten macros this is 3.5 mW,
 about 3% of the workload power, and it would raise the grade's drop to about
 1.5%.
 
-8. Targets and results in detail
+9. Targets and results in detail
 ================================
 
 The source of each figure in the table of targets and results, and the
@@ -376,7 +393,7 @@ CRC error registers                    patched bench, sign-off bench and  As the
 ECO figures                            sign-off frozen and goals          Section 2 gives them against their bounds.
 Equivalence                            sign-off equiv and rtl, ``make     The final netlist of each release is proven
                                        equiv-place``                      equal to its RTL.
-Mutants                                sign-off mutants                   Section 6 gives them with the directed
+Mutants                                sign-off mutants                   Section 7 gives them with the directed
                                                                           bench.
 DRC and LVS                            sign-off drc and lvs, ``make drc-  DRC runs on 39 windows in sign-off. Further
                                        seeds``                            seeds checked 151 of 192 windows of release
@@ -679,38 +696,33 @@ below, with the sources of the table above.
      -  
      -  
 
-9. Building and testing
-=======================
+10. Building and testing
+========================
 
-The test command, which CI runs, is ``make test``. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
-placement, equivalence of the placed netlist against the RTL, the sign-off
-command's early check on the placed design, and the check of the placed
-design against the floorplan and scan targets. It also runs the patched
-model's vector files and the ECO configuration's lock, design, bench,
-bench checks on the patched copy. For release 1.2 it runs the grade's flow
-through placement with the early check and the floorplan and scan targets.
-For release 1.3 it runs the flow through placement with the spare stage,
-the reserve check on the placed layout, the early check and the floorplan
-and scan targets. For release 1.4 it runs the patched model's vector files
-and the lock, design, bench, coverage and mutant checks of the draw around
-the decoder, with the counters and REJ benches beside the main bench at
-800 ps.
+The test command, which CI runs, is ``make test``. From release 1.5 on it
+runs the derivative's lock, design, bench, coverage and mutant checks (the
+main bench with the ring run, counters and REJ benches at 64 slots), the
+derivative's flow through placement with the reserve check, the early check
+and the floorplan and scan targets, and the equivalence of its placed
+netlist against its RTL. It also runs release 1.0's placement with the
+floorplan and scan targets, the patched model's vector files of releases
+1.1 and 1.4, and release 1.3's flow through placement with the reserve
+check, the early check and the layout targets. The derivative shares
+release 1.0's units and constraints, so its draw, early check and placed
+proof stand for release 1.0's, and release 1.3's flow through placement,
+on the grade's netlist and constraints, stands for release 1.2's.
 
-The grade's placement takes its pins from the final layout of release 1.1,
-so CI also builds release 1.0 to its final layout and ECO 1 on it. CI leaves
-to ``make signoff`` the routed layouts' own checks, the hand-off views, the
-directed benches on netlists, the checksums, ECO 1's mutants, release
-1.4's patch, proof and routing stages, and the coverage, mutants, gate
-simulation, power and the rest of the sign-off of releases 1.2 to 1.4.
-``.ci/run`` with an empty HOME passed on a clean clone of commit db74249 in
-12 min 59 s at 8 threads (9 steps). With release 1.3 it passed on a clean
-clone of commit 7f1fe6e in 20 min 53 s at 4 threads (10 steps), run beside
-the release run 024, and on a clean clone of commit ae5ab3d in 17 min 9 s at
-8 threads (10 steps). With release 1.4 it passed on a clean clone of commit
-7cd5d5a in 23 min 48 s at 4 threads (11 steps), run beside the release run
-026. That is over the aim of about 20 minutes under that load. A run at 8
-threads on an idle machine was not made.
+CI leaves to ``make signoff`` the routed layouts' own checks, the hand-off
+views, the release benches and their mutant draws, the draws around release
+1.4's decoder and around the derivative's slot logic, the four-seed runs,
+the proof of the derivative's patch at 128 slots, the directed benches on
+netlists, the checksums, release 1.4's patch and routing stages, and the
+rest of every sign-off. ``.ci/run`` with an empty HOME passed 8 of 8 steps
+on a clean clone of commit fca8758 in 14 min 47 s at 8 threads, run beside
+the derivative's record sign-off at 7 threads, so the machine was not idle.
+Earlier figures: 12 min 59 s at 8 threads for release 1.2 (9 steps),
+17 min 9 s at 8 threads for release 1.3 (10 steps), and 23 min 48 s at 4
+threads beside run 026 for release 1.4 (11 steps).
 
 The make targets are listed below. ``build/`` holds every result and is not
 committed. It may be a link to a folder elsewhere.
@@ -743,10 +755,10 @@ Target                                          What it does
                                                 its check
 ``make own-checks``, ``make eco-own-checks``    the project's own checks on the final layout of release
                                                 1.0 and of the ECO
-``make own-checks-bad``                         each own check on an input that it must refuse (fourteen
-                                                cases)
-``make release-1.0-check`` to                   the rebuilt release 1.0 to 1.3 layouts against their
-``make release-1.3-check``                      checksums
+``make own-checks-bad``                         each own check on an input that it must refuse
+                                                (seventeen cases)
+``make release-1.0-check`` to                   the rebuilt release 1.0 to 1.4 layouts against their
+``make release-1.4-check``                      checksums
 ``make fast-STAGE``                             any stage or report of the flow for release 1.2 in
                                                 ``build/fast``, such as ``fast-synth``,
                                                 ``fast-detail_place`` or ``fast-final``
@@ -791,20 +803,34 @@ Target                                          What it does
 ``make eco2-own-checks``,                       the project's own checks on release 1.4, with the goal,
 ``make rej-netlists``                           the reserve with its used cells and the patch paths, and
                                                 the counters and REJ benches on its final netlist
-``make signoff``                                the five releases from a clean checkout to GDS, four
-                                                checksums, the five sets of own checks, the directed
-                                                benches on netlists, the five sign-off configurations and
-                                                the bad cases of the own checks (outside CI)
+``make rtb64-STAGE``, ``make handoff-64``       release 1.5: any stage of the flow in ``build/rtb64``, and
+                                                its GDS, abstract, netlist, SPEF, Liberty and SDC by mode,
+                                                picture and hand-off tables
+``make rtb64-bench``, ``make rtb64-mutants``,   release 1.5's bench, its mutants over all modules and in
+``make rtb64-slots-mutants``                    the units that the slot count changes
+``make rtb64-seeds``, ``make rtb64-equiv-rtl``  every bench run at seeds 1 to 4, and the patch at 128
+                                                slots against release 1.4's RTL
+``make rtb64-outline``, ``make rtb64-early``    the outline rule against the settings, and the flow
+                                                through placement with the early check, layout targets
+                                                and reserve
+``make rtb64-own-checks``,                      the project's own checks on release 1.5, and the counters
+``make rtb64-netlists``                         and REJ benches on its final netlist
+``make signoff``                                the six releases from a clean checkout to GDS, five
+                                                checksums, then the six sign-off configurations, the six
+                                                sets of own checks, two targeted mutant draws and the bad
+                                                cases side by side (outside CI)
 ==============================================  ===========================================================
 
-10. Layout pictures
+11. Layout pictures
 ===================
 
-The pictures of the five releases are listed below.
+The pictures of the six releases are listed below.
 
 ==========================  =======  ==========================================================
 Picture                     Release  Content
 ==========================  =======  ==========================================================
+``doc/layout_rtb64.png``    1.5      the final layout of the derivative (run 027), cells
+                                     coloured by unit, spare cells marked
 ``doc/layout_eco2.png``     1.4      the final layout (run 025), cells coloured by unit, the
                                      16 spare gates that the REJ patch uses framed in red
 ``doc/layout_spare.png``    1.3      the final layout (runs 023 and 024), cells coloured by

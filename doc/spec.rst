@@ -1944,7 +1944,10 @@ The over-limit run splits its loop between the receivers' acknowledge delay
 and a fabric credit delay, sets k to ``SLOTS`` / 8, and measures 16 whole
 periods from 2 x (``SLOTS`` + k) cycles after the first flit, within 0.003
 of the expected rate. The workload run fails if its outside loop exceeds
-``SLOTS`` - 15 cycles. The rate switch from A to B and back under sustained
+``SLOTS`` - 15 cycles. The counters bench takes every receiver through a
+cumulative acknowledge at each end nibble of a group of 16 slots and
+through several queued SREJs (its ``ranges`` and ``queues`` runs). The rate
+switch from A to B and back under sustained
 traffic passes on the RTL and on the synthesized and final netlists (the
 sign-off's netlist runs). Mutants are drawn over the whole design and
 around the units that ``SLOTS`` changes (bitmap, window and decoders).

@@ -43,7 +43,7 @@ of all six releases is run 028.
 ## Targets and results
 
 Figures come from each release's sign-off and own checks, at SS (0.63 V,
-100 C) with 5% OCV unless stated. The release notes, section 8, give the
+100 C) with 5% OCV unless stated. The release notes, section 9, give the
 source of each figure, the other corners and releases 1.0 to 1.3. Release
 1.4's metal-only figures (63 nets rerouted, masks M2 to M7) are there too.
 
@@ -124,7 +124,7 @@ the six releases, is left to `make signoff`, which runs the machine's
 | `make release-1.0-check` to `release-1.4-check` | the rebuilt layouts against their checksums |
 | `make signoff` | the six releases from a clean checkout to sign-off |
 
-The release notes, section 9, list every target. `build/` is not committed.
+The release notes, section 10, list every target. `build/` is not committed.
 
 ## Tools
 
