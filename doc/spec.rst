@@ -1946,7 +1946,10 @@ periods from 2 x (``SLOTS`` + k) cycles after the first flit, within 0.003
 of the expected rate. The workload run fails if its outside loop exceeds
 ``SLOTS`` - 15 cycles. The counters bench takes every receiver through a
 cumulative acknowledge at each end nibble of a group of 16 slots and
-through several queued SREJs (its ``ranges`` and ``queues`` runs). The rate
+through several queued SREJs (its ``ranges`` and ``queues`` runs). A
+go-back-N receiver, which the block does not support (section 20.5),
+recovers from a gap at 64 slots in 50,834 cycles at the reset timeout of
+1,024 in the REJ bench, against 109,956 at 128 slots. The rate
 switch from A to B and back under sustained
 traffic passes on the RTL and on the synthesized and final netlists (the
 sign-off's netlist runs). Mutants are drawn over the whole design and

@@ -89,16 +89,13 @@ refuses a bad input (`make own-checks-bad`, seventeen cases).
 Open:
 
 - Release 1.4 is not signed off. The sign-off equivalence check leaves `u_egress.e3_partial[122]`, a CRC register that the patch does not touch, undecided, since the resynthesis maps its XOR tree differently. A 'tool:' row in `signoff/pending` holds it, and the project's own proof of the final netlist against the patched RTL stands in.
-- Go-back-N ack senders are not supported: one recovers from a gap by the timer alone, in 109,956 cycles at 128 slots in the REJ bench (specification, section 20.5).
+- Go-back-N ack senders are not supported: one recovers from a gap by the timer alone, in 109,956 cycles at 128 slots and 50,834 at 64 in the REJ bench (specification, sections 20.5 and 21.8).
 - The released main bench fails `+test=enable +seed=5` at 800 ps, since it expects a noise word that its traffic leaves no room for. Sign-off runs seed 1. The derivative's bench passes every run at seeds 1 to 4.
 - Hold in `scan_shift` at FF is +3.4 ps in release 1.4.
 - The derivative's VSS drop is 2.69% against 3%, at the middle macro column.
 - SRAM figures are estimates (typical-only timing view, 2.0 mW added per macro, not scaled to 1.25 GHz).
-- The main bench alone misses mutants that the directed benches catch (run 025, run 027).
-- The Hsiao tables are written twice, and most hold buffers sit on input-capture paths.
-- The released bench's CRC register checks rest on a fixed clock ratio, and its `+seed` seeds only its main process.
-- The grade's repair sizes cells across the design, not only on failing cones (specification, section 18.6).
-- The reserve check knows buffers by name, measures straight-line distance, and does not compare cluster places with the plan.
+- The main bench alone misses mutants that the directed benches catch (runs 025, 027).
+- Older items remain: Hsiao tables written twice, hold buffers on input-capture paths, the released bench's fixed clock ratio and single seeded process, the grade's repair across the design, and a reserve check that knows buffers by name and measures straight lines.
 
 ## Building and testing
 
