@@ -537,13 +537,13 @@ drc-seeds:
 	     tail -1 $(DRC_OUT)/seed-SEED.log'
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_BOX) $(addprefix $(DRC_OUT)/seed-,$(DRC_SEEDS))
 
-.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
+.PHONY: drc-seeds release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check release-1.5-check
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build (outside CI)
 # ----------------------------------------------------------------------------
 
-# The rebuilt layouts of releases 1.0 to 1.4 must be the released ones.
+# The rebuilt layouts of releases 1.0 to 1.5 must be the released ones.
 release-1.0-check: $(BUILD_DIR)/6_final.def
 	sha256sum -c eco/release_1.0.sha256
 
@@ -558,6 +558,9 @@ release-1.3-check: $(SPARE_DIR)/6_final.def
 
 release-1.4-check: $(ECO2_DIR)/6_final.def
 	sha256sum -c eco/release_1.4.sha256
+
+release-1.5-check: $(RTB64_DIR)/6_final.def
+	sha256sum -c eco/release_1.5.sha256
 
 # Every layout and its views are built first, one release after another,
 # and checked against the released checksums. The sign-off runs, the own
@@ -578,7 +581,8 @@ signoff:
 signoff-layouts:
 	$(MAKE) $(KIT_CELLS)
 	$(MAKE) handoff-1.0 handoff handoff-fast handoff-spare handoff-eco2 handoff-64
-	$(MAKE) release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check
+	$(MAKE) release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check \
+	    release-1.5-check
 	$(MAKE) rtb64-outline
 
 run-%:

@@ -45,6 +45,10 @@ File                       Content
                            written by ``sha256sum`` from the layout of run 025 (f506ac84),
                            which equals that of run 026; ``make release-1.4-check`` compares
                            each rebuild with it
+``release_1.5.sha256``     the checksum of the release 1.5 layout (``build/rtb64/6_final.def``),
+                           written by ``sha256sum`` from the layout of run 027 (f3eb8571),
+                           which the release run 028 rebuilt byte for byte; ``make
+                           release-1.5-check`` compares each rebuild with it
 =========================  =================================================================
 
 The ECO's stages, its sign-off configuration and its records are described
