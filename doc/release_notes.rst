@@ -203,7 +203,8 @@ release 1.3's reserve stage. Run 027 gives the outline derivation, the
 reserve fix for the west forwarded clock's buffer, the two mutants that got
 better tests, and the derivative against release 1.1. It signed release 1.5
 off in a working copy (``SIGNOFF PASS rtb64: 28 passed``), and the release
-run is run 028.
+run 028 signed it off from a clean clone of 5bb80fe (``SIGNOFF PASS rtb64:
+29 passed``, the lock check included).
 
 7. Sign-off of the releases
 ===========================
@@ -258,6 +259,7 @@ Release     Main bench alone                With the directed bench
 1.2         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 022)
 1.3         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 024)
 1.4         30 of 30, 19 of 20 (control)    30 of 30, 20 of 20 (run 025)
+1.5         28 of 30, 17 of 20              30 of 30, 20 of 20 (run 028)
 ==========  ==============================  ==============================
 
 For release 1.4 a further draw, with every module kept but the top, the
@@ -265,8 +267,14 @@ control unit and the decoder (``make eco2-decoder-mutants``), catches 29 of
 30 and 19 of 20 with the REJ and counters benches beside the main bench.
 Its two survivors change nothing that the design can reach (run 025).
 
-Apart from the draw around release 1.4's decoder, only the default draw of
-mutants was run on the new logic.
+For release 1.5 a draw in the units that the slot count changes (``make
+rtb64-slots-mutants``) catches 30 of 30 and 19 of 20 with the directed
+benches (run 028). Its survivor, mutant 101, holds decoder 1's pop condition
+at 0 in the logic of its queue slots, which as drawn acts only on the last
+entry's slot, the case of release 1.4's mutant 98.
+
+Apart from these two draws, only the default draw of mutants was run on the
+new logic.
 
 8. What the sign-off command sampled or estimated
 =================================================

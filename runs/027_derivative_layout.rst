@@ -101,15 +101,24 @@ Stage               Cells   Area (um2)  Utilization
 
 The full draw left one survivor and the draw in the units that the slot
 count changes two. Decoder 7's clear range kept slot nibble 4 when its end
-fell at or below nibble 4, and decoder 1's resend queue kept its slot entry
-on a pop. The counters bench gained ``+test=ranges`` and ``+test=queues``,
-which take every receiver through every end nibble and through several
-queued SREJs. Each fails on its mutant at both sizes:
+fell at or below nibble 4, and decoder 1's pop condition was stuck at 0 in
+the logic of its queue slots. The counters bench gained ``+test=ranges``
+and ``+test=queues``, which take every receiver through every end nibble
+and through several queued SREJs. Each fails at both sizes on a copy of the
+RTL with the fault written by hand, the second with every entry's slot held
+on a pop:
 
 .. code-block:: text
 
    BENCH FAIL ranges: receiver 7 to flit 16 (slot 16) from flit 1007: selective acknowledges of flits 16 to 31 gave 16 credits in 15 cycles, expected 1 in each of 16
    BENCH FAIL queues: flit 25 poisoned without a double error at 279.217 ns (port cycle 232)
+
+The clear-range mutant is caught from then on (the full draw of the record
+run caught 30 of 30 and 20 of 20). The queue mutant as drawn still survives
+the draw of run 028. It acts only on the last entry's slot, which a pop
+empties and the next push writes before any read, as release 1.4's mutant
+98 does (run 025), so the hand-written fault was wider than the drawn one.
+It stays listed.
 
 The main bench held every test in one process, which the simulator compiled
 as one function of 150,338 lines in 10 min 12 s. With a process per test it

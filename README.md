@@ -32,13 +32,12 @@ signed off by `make signoff` on a clean checkout of the commit given below.
 | 1.2 | the 1.25 GHz grade of release 1.1 (specification, section 18) | `build/fast`, a new layout | `signoff/rtb_fast.toml` | `SIGNOFF PASS rtb-fast: 30 passed` | 022, 44605d3 |
 | 1.3 | release 1.2 with a spare-cell reserve (specification, section 19) | `build/spare`, a new layout of the 1.2 netlist | `signoff/rtb_spare.toml` | `SIGNOFF PASS rtb-spare: 30 passed` | 024, 7f1fe6e |
 | 1.4 | release 1.3 with REJ accepted (specification, section 20) | `build/eco2`, a metal-only change of 1.3 | `signoff/rtb_eco2.toml` | `SIGNOFF OPEN rtb-eco2: 28 passed`, equiv open on a 'tool:' row | 025, 026, 7cd5d5a |
-| 1.5 | the 64-slot derivative of release 1.4 (specification, section 21) | `build/rtb64`, its own outline | `signoff/rtb64.toml` | `SIGNOFF PASS rtb64: 28 passed` | 027, fca8758 |
+| 1.5 | the 64-slot derivative of release 1.4 (specification, section 21) | `build/rtb64`, its own outline | `signoff/rtb64.toml` | `SIGNOFF PASS rtb64: 29 passed` | 027, 028, 5bb80fe |
 
-Run 026 rebuilt releases 1.0 to 1.4 from a clean checkout of 7cd5d5a, found
-them equal to their checksums, and signed releases 1.0 to 1.3 off again.
-Release 1.4 is not signed off (Open items). Release 1.5 was signed off in
-a working copy of fca8758 (run 027); its release run from a clean checkout
-of all six releases is run 028.
+Run 028 rebuilt the six releases from a clean checkout of 5bb80fe, found
+releases 1.0 to 1.4 equal to their checksums and release 1.5 equal to run
+027's layout, and signed releases 1.0 to 1.3 and 1.5 off. Release 1.4 is
+not signed off (Open items).
 
 ## Targets and results
 
@@ -73,7 +72,7 @@ source of each figure, the other corners and releases 1.0 to 1.3. Release
 | Unknown control output after reset | none | none | none |
 | Scan shift, nine chains | every chain | pass | pass |
 | Equivalence to the RTL | final netlist | proven (own check) | proven |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | DRC and LVS | no error beyond a stock block's | pass | pass |
 | Cells, synthesized and routed | about 50,000; 80,000 at most for 1.5 | 43,171, 51,564 | 35,107, 47,098 |
 | Spare-cell reserve, checked | two clusters within 21.2 um of every logic cell | 16 used, 725 left, 19.7 um | 686 cells in 51 clusters, 19.2 um |
@@ -81,10 +80,10 @@ source of each figure, the other corners and releases 1.0 to 1.3. Release
 
 ## Open items
 
-Closed: releases 1.0 to 1.3 are signed off with every goal met. Release
-1.4 meets every goal and its own checks pass. Release 1.5 meets every
-limit and goal in run 027, and its own checks pass. Every own check
-refuses a bad input (`make own-checks-bad`, seventeen cases).
+Closed: releases 1.0 to 1.3 and 1.5 are signed off with every goal met
+(run 028). Release 1.4 meets every goal and its own checks pass. Every own
+check refuses a bad input (`make own-checks-bad`, seventeen cases, in run
+028).
 
 Open:
 
@@ -94,7 +93,7 @@ Open:
 - Hold in `scan_shift` at FF is +3.4 ps in release 1.4.
 - The derivative's VSS drop is 2.69% against 3%, at the middle macro column.
 - SRAM figures are estimates (typical-only timing view, 2.0 mW added per macro, not scaled to 1.25 GHz).
-- The main bench alone misses mutants that the directed benches catch (runs 025, 027).
+- The main bench alone misses mutants that the directed benches catch (runs 025, 027). The draws around release 1.4's decoder and the derivative's slot logic each leave a pop mutant that acts only on an empty queue entry (runs 025, 028).
 - Older items remain: Hsiao tables written twice, hold buffers on input-capture paths, the released bench's fixed clock ratio and single seeded process, the grade's repair across the design, and a reserve check that knows buffers by name and measures straight lines.
 
 ## Building and testing
