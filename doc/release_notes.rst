@@ -238,6 +238,18 @@ lock check run apart), 1.1, 1.2 and 1.3 (30 checks each), and
 ``SIGNOFF OPEN rtb-eco2: 29 passed`` for release 1.4, whose equivalence
 check stays open on a 'tool:' row (section 5).
 
+``make signoff`` on a clean clone of commit 5bb80fe (run 028, stopped after 152 min)
+rebuilt the six releases, found releases 1.0 to 1.4 equal to their
+checksums and the layout of release 1.5 equal to run 027's, and ran the six
+sign-off runs, the six sets of own checks, the two targeted draws and the
+bad cases side by side. It gave ``SIGNOFF PASS`` for releases 1.0 (29
+checks, the lock check included), 1.1 and 1.2 (30 each) and 1.5 (29), and
+``SIGNOFF OPEN rtb-eco2: 29 passed`` for release 1.4, on the same 'tool:'
+row. Every own check passed and refused its bad input. Release 1.3's
+sign-off run had passed 24 checks with none failed and was still in its
+last timing audit when the session had to end, so the run gives no verdict
+for it. Its layout equals its checksum, and its last verdict is run 026's.
+
 The main bench alone leaves one mutant in each of two draws, and sees it
 only when its timing happens to expose it. In the ECO draw this is bitmap
 bit (121, 3) stuck at 0, and in the grade's control draw it is bit 2 of

@@ -3,9 +3,9 @@
 ..  Release 1.5: the 64-slot derivative from patch to sign-off
 ..  ==========================================================================
 
-=====================================================
+============================================
 Run 027: release 1.5, the 64-slot derivative
-=====================================================
+============================================
 
 1. Sources
 ==========

@@ -26,3 +26,4 @@ run,commit,stage,wns_func_a_ps,tns_func_a_ps,wns_func_b_ps,tns_func_b_ps,wns_sca
 025_eco2_patch,46905e8,signoff --record: SIGNOFF OPEN rtb-eco2 (equiv on a tool row),38.8,0.0,345.1,0.0,640.7,3.4,0,0,9767,57.3,56052
 026_release_1_4,7cd5d5a,make signoff from clean: SIGNOFF PASS rtb rtb-eco1 rtb-fast rtb-spare; OPEN rtb-eco2 (equiv on a tool row),38.8,0.0,345.1,0.0,640.7,3.4,0,0,9767,57.3,56052
 027_derivative_layout,fca8758,signoff --record: SIGNOFF PASS rtb64,107.2,0.0,312.2,0.0,780.3,7.3,0,0,8240,55.7,47098
+028_release_1_5,5bb80fe,make signoff from clean: SIGNOFF PASS rtb rtb-eco1 rtb-fast rtb64; OPEN rtb-eco2 (tool row); rtb-spare stopped unfinished,107.2,0.0,312.2,0.0,780.3,7.3,0,0,8240,55.7,47098

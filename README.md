@@ -36,15 +36,15 @@ signed off by `make signoff` on a clean checkout of the commit given below.
 
 Run 028 rebuilt the six releases from a clean checkout of 5bb80fe, found
 releases 1.0 to 1.4 equal to their checksums and release 1.5 equal to run
-027's layout, and signed releases 1.0 to 1.3 and 1.5 off. Release 1.4 is
-not signed off (Open items).
+027's layout, and signed releases 1.0 to 1.2 and 1.5 off. It was stopped
+before release 1.3's sign-off run ended (24 checks passed, none failed), so
+1.3's last verdict is run 026's. Release 1.4 is not signed off.
 
 ## Targets and results
 
 Figures come from each release's sign-off and own checks, at SS (0.63 V,
 100 C) with 5% OCV unless stated. The release notes, section 9, give the
-source of each figure, the other corners and releases 1.0 to 1.3. Release
-1.4's metal-only figures (63 nets rerouted, masks M2 to M7) are there too.
+source of each figure, the other corners and releases 1.0 to 1.3.
 
 | Target | Required | 1.4, run 025 | 1.5, run 027 |
 |---|---|---|---|
@@ -80,16 +80,17 @@ source of each figure, the other corners and releases 1.0 to 1.3. Release
 
 ## Open items
 
-Closed: releases 1.0 to 1.3 and 1.5 are signed off with every goal met
-(run 028). Release 1.4 meets every goal and its own checks pass. Every own
+Closed: releases 1.0 to 1.2 and 1.5 are signed off with every goal met in
+run 028, and release 1.3 in run 026. Release 1.4 meets every goal and its own checks pass. Every own
 check refuses a bad input (`make own-checks-bad`, seventeen cases, in run
 028).
 
 Open:
 
+- Run 028 stopped before release 1.3's sign-off run ended. A full `make signoff` takes about 2.6 hours.
 - Release 1.4 is not signed off. The sign-off equivalence check leaves `u_egress.e3_partial[122]`, a CRC register that the patch does not touch, undecided, since the resynthesis maps its XOR tree differently. A 'tool:' row in `signoff/pending` holds it, and the project's own proof of the final netlist against the patched RTL stands in.
 - Go-back-N ack senders are not supported: one recovers from a gap by the timer alone, in 109,956 cycles at 128 slots and 50,834 at 64 in the REJ bench (specification, sections 20.5 and 21.8).
-- The released main bench fails `+test=enable +seed=5` at 800 ps, since it expects a noise word that its traffic leaves no room for. Sign-off runs seed 1. The derivative's bench passes every run at seeds 1 to 4.
+- The released main bench fails `+test=enable +seed=5` at 800 ps (a bench assumption); sign-off runs seed 1. The derivative's bench passes every run at seeds 1 to 4.
 - Hold in `scan_shift` at FF is +3.4 ps in release 1.4.
 - The derivative's VSS drop is 2.69% against 3%, at the middle macro column.
 - SRAM figures are estimates (typical-only timing view, 2.0 mW added per macro, not scaled to 1.25 GHz).
